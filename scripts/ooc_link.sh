@@ -3,7 +3,7 @@
 # ooc_link.sh : out-of-context synthesis and timing of the link unit
 # ============================================================================
 #
-# Usage: scripts/ooc_link.sh [seed ...]     (default seeds 1 2 3 4)
+# Usage: [OOC_JOBS=n] scripts/ooc_link.sh [seed ...]     (default seeds 1 2 3 4)
 # Seed 1 is the committed seed. The script fails when a tool fails, a figure
 # is missing from a log, or the committed seed misses a clock.
 
@@ -91,7 +91,13 @@ create_clock -period 5.000 -name link_rx_sclk [get_ports link_rx_clk]
 create_clock -period 8.000 -name core_clk     [get_ports core_clk]
 SDC
 
+# OOC_JOBS caps the seeds placed at once (default all), so that the run
+# stays within the cores it is pinned to.
+limit=${OOC_JOBS:-0}
 for seed in $seeds; do
+  if [ "$limit" -gt 0 ]; then
+    while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do wait -n || true; done
+  fi
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
     --seed "$seed" --json "$out/link_unit.json" --sdc "$out/clocks.sdc" \
     --report "$out/seed$seed.report.json" -q -l "$out/seed$seed.log" &

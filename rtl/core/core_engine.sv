@@ -237,9 +237,6 @@ module core_engine
   logic                 up_give;
   logic                 ds_give;
   logic                 up_push;
-  logic                 ds_push;
-  logic                 up_lost;
-  logic                 ds_lost;
   up_desc_t             up_chosen;
   logic [NUM_PORTS-1:0] up_waiting;
   logic [NUM_PORTS-1:0] up_masked;
@@ -254,11 +251,7 @@ module core_engine
   assign up_desc_ready = up_grant;
   assign ds_desc_ready = ds_grant;
 
-  assign granted    = |up_grant || ds_grant;
   assign up_push    = |(up_grant & up_desc_valid);
-  assign ds_push    = ds_grant && ds_desc_valid;
-  assign up_lost    = |up_grant && !up_push;
-  assign ds_lost    = ds_grant && !ds_push;
   assign up_credit  = up_claimed < CREDIT_W'(CREDITS);
   assign ds_credit  = ds_claimed < CREDIT_W'(CREDITS);
   assign grant_open = !quiesce_seen && !clearing && queue_claimed < 3'(QUEUE_DEPTH);
@@ -297,6 +290,7 @@ module core_engine
       ds_grant      <= 1'b0;
       up_grant_last <= '0;
       ds_grant_last <= 1'b0;
+      granted       <= 1'b0;
       up_claimed    <= '0;
       ds_claimed    <= '0;
       queue_claimed <= '0;
@@ -308,12 +302,12 @@ module core_engine
       ds_grant      <= ds_give;
       up_grant_last <= up_grant;
       ds_grant_last <= ds_grant;
+      granted       <= up_give || ds_give;
       if (up_give)
         for (int p = 0; p < NUM_PORTS; p++) rr_mask[p] <= (up_pick & ((NUM_PORTS'(1) << p) - 1'b1)) != '0;
-      up_claimed    <= up_claimed + CREDIT_W'(up_give) - CREDIT_W'(up_release) - CREDIT_W'(up_lost);
-      ds_claimed    <= ds_claimed + CREDIT_W'(ds_give) - CREDIT_W'(ds_release) - CREDIT_W'(ds_lost);
-      queue_claimed <= queue_claimed + 3'(up_give || ds_give) - 3'(issue_take) -
-                       3'(up_lost || ds_lost);
+      up_claimed    <= up_claimed + CREDIT_W'(up_give) - CREDIT_W'(up_release);
+      ds_claimed    <= ds_claimed + CREDIT_W'(ds_give) - CREDIT_W'(ds_release);
+      queue_claimed <= queue_claimed + 3'(up_give || ds_give) - 3'(issue_take);
     end
   end
 
@@ -362,13 +356,16 @@ module core_engine
   logic         queue_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The queue is pushed from the grant flop alone, so no valid input reaches
+  // its write enable and flags. A granted source always holds its
+  // descriptor, which the simulation checks below assert.
   core_fifo #(
     .WIDTH  ($bits(item_t) + $bits(session_key_t)),
     .ADDR_W (2)
   ) issue_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (up_push || ds_push),
+    .push      (granted),
     .push_data ({issue_in, up_chosen.key}),
     .full      (queue_full),
     .pop       (issue_take),
@@ -1114,8 +1111,32 @@ module core_engine
     ds_count_in.bytes     = ds_held_side.bytes;
   end
 
-  logic up_count_pop;
-  logic ds_count_pop;
+  logic       up_count_pop;
+  logic       ds_count_pop;
+  logic       up_count_push;
+  logic       ds_count_push;
+  count_req_t up_count_data;
+  count_req_t ds_count_data;
+
+  // A count request enters its queue a cycle after its decision leaves, from
+  // a flop, so the handover never reaches the queue pointers and flags. The
+  // room test stays exact because a direction hands over at most every other
+  // cycle, and the late push has updated the full flag before the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_count_push <= 1'b0;
+      ds_count_push <= 1'b0;
+    end else begin
+      up_count_push <= up_go && up_held_side.count;
+      ds_count_push <= ds_go && ds_held_side.count;
+    end
+  end
+
+  // The held side is stable while a decision waits, so no load enable
+  always_ff @(posedge clk) begin
+    up_count_data <= up_count_in;
+    ds_count_data <= ds_count_in;
+  end
 
   core_fifo #(
     .WIDTH  ($bits(count_req_t)),
@@ -1123,8 +1144,8 @@ module core_engine
   ) up_count_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (up_go && up_held_side.count),
-    .push_data (up_count_in),
+    .push      (up_count_push),
+    .push_data (up_count_data),
     .full      (up_count_full),
     .pop       (up_count_pop),
     .pop_data  (up_count_head),
@@ -1137,8 +1158,8 @@ module core_engine
   ) ds_count_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (ds_go && ds_held_side.count),
-    .push_data (ds_count_in),
+    .push      (ds_count_push),
+    .push_data (ds_count_data),
     .full      (ds_count_full),
     .pop       (ds_count_pop),
     .pop_data  (ds_count_head),
@@ -1687,7 +1708,8 @@ module core_engine
 
   assign outputs_empty = up_final_empty && ds_final_empty && !up_held_valid && !ds_held_valid &&
                          !up_dec_valid && !up_skid_valid && !ds_out_valid && !ds_skid_valid &&
-                         up_count_empty && ds_count_empty && !count_req_valid && !count_skid_valid;
+                         !up_count_push && !ds_count_push && up_count_empty && ds_count_empty &&
+                         !count_req_valid && !count_skid_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) drained <= 1'b0;

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module counter_sram_io #(
-  parameter bit IO_CELLS = 1'b1
+  parameter bit IO_CELLS   = 1'b1,
+  parameter int INPUT_TAPS = 45
 ) (
   input  logic        clk,
   input  logic        board_rst_n,
@@ -72,11 +73,22 @@ module counter_sram_io #(
     // into the I/O cell, so the buffer is instantiated rather than inferred.
     // The three registers of a pin share one LSR in the I/O cell, so all
     // take the board reset.
+    //
+    // The input register samples 1.5 periods after the SRAM edge that
+    // launched the data, late in its window at the pin. The input delay
+    // moves the sampling point back to the middle of the window, where the
+    // SRAM timing budget leaves equal setup and hold.
+    logic [35:0] dq_delayed;
+
     for (genvar i = 0; i < 36; i++) begin : data_reg
-      OFS1P3DX out_reg (.SCLK(clk), .SP(1'b1), .CD(board_rst), .D(wdata[i]), .Q(dq_out[i]));
-      OFS1P3BX ts_reg  (.SCLK(clk), .SP(1'b1), .PD(board_rst), .D(!drive), .Q(dq_tristate[i]));
-      BB       pad     (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_in[i]), .B(sram_dq[i]));
-      IFS1P3DX in_reg  (.SCLK(clk), .SP(1'b1), .CD(board_rst), .D(dq_in[i]), .Q(rdata[i]));
+      OFS1P3DX out_reg  (.SCLK(clk), .SP(1'b1), .CD(board_rst), .D(wdata[i]), .Q(dq_out[i]));
+      OFS1P3BX ts_reg   (.SCLK(clk), .SP(1'b1), .PD(board_rst), .D(!drive), .Q(dq_tristate[i]));
+      BB       pad      (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_in[i]), .B(sram_dq[i]));
+      DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (INPUT_TAPS)
+      ) in_delay (.A(dq_in[i]), .Z(dq_delayed[i]));
+      IFS1P3DX in_reg   (.SCLK(clk), .SP(1'b1), .CD(board_rst), .D(dq_delayed[i]), .Q(rdata[i]));
     end
 
   end else begin : fabric

@@ -6,7 +6,7 @@ module counter_unit
   import bng_pkg::*;
 #(
   parameter bit IO_CELLS   = 1'b1,
-  parameter int READ_DELAY = 2
+  parameter int READ_DELAY = 3
 ) (
   input  logic        core_clk,
   input  logic        sram_clk_int,
@@ -45,21 +45,27 @@ module counter_unit
 
   // A command decided in cycle X is in the fabric command register in X+1
   // and on the pins in X+2, with its write data (early write). The SRAM
-  // launches read data on the edge after the address, and the capture
-  // register takes it READ_DELAY cycles after the command's pin cycle: 2 in
-  // the specification's figure, 3 with the board delays of the SRAM timing
-  // budget.
+  // clock rises half a cycle into the pin cycle and launches read data on
+  // its next edge. The input registers take it READ_DELAY cycles after the
+  // command's pin cycle, one and a half periods after that launch, which
+  // the SRAM timing budget needs for the board round trip. The input delay
+  // of the data pins moves the sampling point back to the middle of the
+  // window (counter_sram_io).
   localparam int CMD_LATENCY = 2;
   localparam int CAPTURE     = CMD_LATENCY + READ_DELAY;
 
-  // A frame of ten cycles: reads of two new records, two dead cycles, writes
-  // of the two records read in the previous frame. The SRAM drives read data
-  // until about two cycles after the last read, so the first write waits two
-  // cycles, while a read may follow a write at once. 8 accesses take 10
-  // cycles.
-  localparam logic [3:0] PHASE_LAST = 4'd9;
-  localparam logic [3:0] PHASE_BASE = 4'd2;
-  localparam logic [3:0] PHASE_SUM  = 4'd3;
+  // A frame of eleven cycles: reads of two new records, three dead cycles,
+  // writes of the two records read in the previous frame. The SRAM drives
+  // the last read data until tCHZ after the second edge that follows the
+  // read, so the first write waits three cycles, while a read may follow a
+  // write at once. 8 accesses take 11 cycles.
+  localparam logic [3:0] PHASE_LAST    = 4'd10;
+  localparam logic [3:0] PHASE_BASE    = 4'd2;
+  localparam logic [3:0] PHASE_SUM     = 4'd3;
+  localparam logic [3:0] PHASE_WRITE   = 4'd7;
+  localparam logic [3:0] PHASE_COMPARE = 4'd7;
+  localparam logic [3:0] PHASE_DECIDE  = 4'd8;
+  localparam logic [3:0] PHASE_APPLY   = 4'd9;
 
   if (READ_DELAY < 2 || READ_DELAY > 6) begin : read_delay_check
     $error("counter_unit: READ_DELAY must lie in 2 to 6");
@@ -190,8 +196,8 @@ module counter_unit
   // ==========================================================================
 
   // The two oldest requests are held in registers, refilled in phases 0 to
-  // 5. Phase 6 compares them with the read set, whose records are stable
-  // until phase 8, and phase 7 decides both, so phases 8 and 9 only apply
+  // 6. Phase 7 compares them with the read set, whose records are stable
+  // until phase 9, and phase 8 decides both, so phases 9 and 10 only apply
   // registered selects. The first request goes to slot 0 and the second to
   // slot 1 of the next read set. An add to a record of the read set joins
   // it, because that record's write data is formed only at phase 2 of the
@@ -228,13 +234,13 @@ module counter_unit
 
   // The crossing's empty flag is registered first and a pop is never made in
   // two cycles running, so the registered flag is never stale after a pop.
-  // Three pops fit in phases 0 to 5, where a frame needs two. Nothing is
+  // Four pops fit in phases 0 to 6, where a frame needs two. Nothing is
   // popped during a drain, and the held requests are still served, so the
   // reset loses no update.
   logic request_waiting;
   logic popped_last;
 
-  assign request_pop = request_waiting && !popped_last && !sram_quiesce && phase < 4'd6 &&
+  assign request_pop = request_waiting && !popped_last && !sram_quiesce && phase < PHASE_COMPARE &&
                        (!held_valid[0] || !held_valid[1]);
 
   always_ff @(posedge sram_clk_int or negedge sram_rst_n) begin
@@ -247,7 +253,7 @@ module counter_unit
     end
   end
 
-  // Phase 7 decisions
+  // Phase 8 decisions
   always_comb begin
     first_ok    = sram_running && !init_active && held_valid[0];
     first_merge = first_ok && held_first.op == COUNT_ADD && |match_first;
@@ -284,7 +290,7 @@ module counter_unit
       apply_slot  <= '0;
       apply_new   <= '0;
       apply_merge <= '0;
-      if (phase == 4'd7) begin
+      if (phase == PHASE_DECIDE) begin
         apply_slot          <= 4'd1 << {!read_set, 1'b0};
         apply_new           <= first_new ? 4'd1 << {!read_set, 1'b0} : 4'd0;
         apply_merge         <= first_merge ? match_first : 4'd0;
@@ -295,7 +301,7 @@ module counter_unit
         response_new[0]     <= first_new && held_first.op != COUNT_ADD;
         response_new[1]     <= second_new && held_second.op != COUNT_ADD;
       end
-      if (phase == 4'd8) begin
+      if (phase == PHASE_APPLY) begin
         apply_slot  <= 4'd1 << {!read_set, 1'b1};
         apply_new   <= second_new_select;
         apply_merge <= second_merge_select;
@@ -326,7 +332,7 @@ module counter_unit
     end
     if (phase == PHASE_LAST && taken[0] && !taken[1]) held_first <= held_second;
 
-    if (phase == 4'd6) begin
+    if (phase == PHASE_COMPARE) begin
       for (int i = 0; i < 4; i++) begin
         match_first[i]  <= i[1] == read_set && entry_writes[i] &&
                            entry_direction[i] == held_first.direction &&
@@ -339,11 +345,11 @@ module counter_unit
                          held_second.session == held_first.session;
     end
 
-    if (phase == 4'd7) begin
+    if (phase == PHASE_DECIDE) begin
       apply_req      <= held_first;
       decided_second <= held_second;
     end
-    if (phase == 4'd8) apply_req <= decided_second;
+    if (phase == PHASE_APPLY) apply_req <= decided_second;
   end
 
   // ==========================================================================
@@ -376,7 +382,7 @@ module counter_unit
       response_issue <= (phase == 4'd2 || phase == 4'd3) &&
                         entry_valid[{!read_set, phase == 4'd3}] &&
                         entry_op[{!read_set, phase == 4'd3}] != COUNT_ADD;
-      owed_increment <= phase == 4'd8 ? 2'(response_new[0]) + 2'(response_new[1]) : 2'd0;
+      owed_increment <= phase == PHASE_APPLY ? 2'(response_new[0]) + 2'(response_new[1]) : 2'd0;
     end
   end
 
@@ -387,7 +393,7 @@ module counter_unit
 
   always_ff @(posedge sram_clk_int or negedge sram_rst_n) begin
     if (!sram_rst_n) begin
-      phase          <= 4'd8;
+      phase          <= PHASE_LAST - 4'd1;
       read_set       <= 1'b0;
       responses_owed <= '0;
       for (int i = 0; i < 4; i++) entry_valid[i] <= 1'b0;
@@ -399,7 +405,7 @@ module counter_unit
         phase <= phase + 1'b1;
       end
 
-      // Phase 8 applies the first decision, phase 9 the second
+      // Phase 9 applies the first decision, phase 10 the second
       for (int i = 0; i < 4; i++)
         if (apply_slot[i]) entry_valid[i] <= apply_new[i];
 
@@ -439,7 +445,7 @@ module counter_unit
     logic [1:0] read_index;
     logic [1:0] write_index;
     read_index  = {read_set, phase[1]};
-    write_index = {!read_set, phase == 4'd8 || phase == PHASE_LAST};
+    write_index = {!read_set, phase > PHASE_WRITE + 4'd1};
 
     command_select  = 1'b0;
     command_write   = 1'b0;
@@ -458,12 +464,12 @@ module counter_unit
       command_select  = entry_reads[read_index];
       command_address = {5'd0, entry_direction[read_index], entry_session[read_index], phase[0]};
       read_tag_valid  = entry_reads[read_index];
-    end else if (phase >= 4'd6) begin
-      // Phases 6 and 8 write word 0, phases 7 and 9 word 1
+    end else if (phase >= PHASE_WRITE) begin
+      // Phases 7 and 9 write word 0, phases 8 and 10 word 1
       command_select  = entry_writes[write_index];
       command_write   = 1'b1;
-      command_address = {5'd0, entry_direction[write_index], entry_session[write_index], phase[0]};
-      write_value     = phase[0] ? result_word1[write_index[0]] : result_word0[write_index[0]];
+      command_address = {5'd0, entry_direction[write_index], entry_session[write_index], !phase[0]};
+      write_value     = phase[0] ? result_word0[write_index[0]] : result_word1[write_index[0]];
     end
   end
 
@@ -499,7 +505,7 @@ module counter_unit
   // ==========================================================================
 
   // Phase 2 takes the old record of an add, phase 3 adds. The write set
-  // then has all its read data and merges, and the first write is at 5. The
+  // then has all its read data and merges, and the first write is at 7. The
   // phase and op tests are registered a cycle ahead, because the old record
   // of a read or clear is zeroed through the flops' reset inputs.
   logic [39:0] base_bytes   [2];

@@ -40,7 +40,6 @@ module host_spi_slave
   logic mosi_sync;
   logic sck_last;
   logic sck_rise;
-  logic sck_fall;
 
   cdc_sync #(.WIDTH(3)) pin_sync (
     .clk   (clk),
@@ -55,7 +54,6 @@ module host_spi_slave
   end
 
   assign sck_rise = sck_sync && !sck_last;
-  assign sck_fall = !sck_sync && sck_last;
 
   // ==========================================================================
   // Transaction state
@@ -78,7 +76,6 @@ module host_spi_slave
   logic        reading;
   logic [15:0] word_address;
   logic [31:0] shift_out;
-  logic        load_pending;
   logic        current_held;
   logic [31:0] fetched_word;
   logic        fetched_held;
@@ -100,7 +97,6 @@ module host_spi_slave
       reading             <= 1'b0;
       word_address        <= '0;
       shift_out           <= '0;
-      load_pending        <= 1'b0;
       current_held        <= 1'b0;
       fetched_word        <= '0;
       fetched_held        <= 1'b0;
@@ -133,7 +129,6 @@ module host_spi_slave
         if (in_transaction) transaction_end <= 1'b1;
         state        <= SPI_IDLE;
         shift_out    <= '0;
-        load_pending <= 1'b0;
         current_held <= 1'b0;
         fetch_live   <= 1'b0;
       end else if (state == SPI_IDLE) begin
@@ -176,7 +171,8 @@ module host_spi_slave
             if (bit_count == 5'd7) begin
               bit_count    <= '0;
               state        <= SPI_READ;
-              load_pending <= 1'b1;
+              shift_out    <= fetched_ready ? fetched_word : 32'd0;
+              current_held <= fetched_ready && fetched_held;
             end
 
           // The next word is fetched during the last byte of this one. A
@@ -196,7 +192,10 @@ module host_spi_slave
               read_commit         <= current_held;
               read_commit_address <= word_address;
               word_address        <= next_word_address(word_address);
-              load_pending        <= 1'b1;
+              shift_out           <= fetched_ready ? fetched_word : 32'd0;
+              current_held        <= fetched_ready && fetched_held;
+            end else begin
+              shift_out <= {shift_out[30:0], 1'b0};
             end
           end
 
@@ -213,18 +212,14 @@ module host_spi_slave
 
           default: ;
         endcase
-      end else if (sck_fall && in_transaction) begin
-        if (load_pending) begin
-          load_pending <= 1'b0;
-          shift_out    <= fetched_ready ? fetched_word : 32'd0;
-          current_held <= fetched_ready && fetched_held;
-        end else if (state == SPI_READ) begin
-          shift_out <= {shift_out[30:0], 1'b0};
-        end
       end
     end
   end
 
+  // spi_miso changes after the rising edge on which the host took the
+  // previous bit rather than after the falling edge. The synchronizer delay
+  // then comes out of the host's hold time, of which mode 0 needs little,
+  // and the bit has a whole SCK period to reach the host.
   assign spi_miso = shift_out[31];
 
 endmodule

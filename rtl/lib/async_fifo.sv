@@ -1,11 +1,12 @@
 // ============================================================================
-// async_fifo.sv : Gray-pointer show-ahead FIFO in distributed RAM
+// async_fifo.sv : Gray-pointer dual-clock FIFO
 // ============================================================================
 
 module async_fifo #(
-  parameter int WIDTH     = 8,
-  parameter int ADDR_W    = 4,
-  parameter bit GATE_FULL = 1'b1
+  parameter int WIDTH         = 8,
+  parameter int ADDR_W        = 4,
+  parameter bit GATE_FULL     = 1'b1,
+  parameter bit READ_REGISTER = 1'b0
 ) (
   input  logic              wr_clk,
   input  logic              wr_rst_n,
@@ -23,8 +24,6 @@ module async_fifo #(
 );
 
   localparam int DEPTH = 1 << ADDR_W;
-
-  logic [WIDTH-1:0] memory [DEPTH];
 
   logic [ADDR_W:0] wr_binary, wr_gray, wr_gray_at_rd, wr_binary_at_rd;
   logic [ADDR_W:0] rd_binary, rd_gray, rd_gray_at_wr, rd_binary_at_wr;
@@ -53,10 +52,6 @@ module async_fifo #(
     if (!GATE_FULL && wr_en && wr_full) $error("async_fifo %m: write while full");
   end
 `endif
-
-  always_ff @(posedge wr_clk) begin
-    if (write) memory[wr_binary[ADDR_W-1:0]] <= wr_data;
-  end
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -111,6 +106,34 @@ module async_fifo #(
 
   assign rd_count        = wr_binary_at_rd - rd_binary;
   assign rd_empty        = (rd_count == '0);
-  assign rd_data         = memory[rd_binary[ADDR_W-1:0]];
+
+  // Storage
+
+  // Show-ahead from distributed RAM, or block RAM with its read register,
+  // where rd_data holds the entry taken by the last read from the cycle after.
+  // Yosys keeps a small memory in distributed RAM unless told otherwise.
+  if (READ_REGISTER) begin : g_read_register
+    (* ram_style = "block" *)
+    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] read_data;
+
+    always_ff @(posedge wr_clk) begin
+      if (write) memory[wr_binary[ADDR_W-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_en && !rd_empty) read_data <= memory[rd_binary[ADDR_W-1:0]];
+    end
+
+    assign rd_data = read_data;
+  end else begin : g_show_ahead
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (write) memory[wr_binary[ADDR_W-1:0]] <= wr_data;
+    end
+
+    assign rd_data = memory[rd_binary[ADDR_W-1:0]];
+  end
 
 endmodule

@@ -155,22 +155,41 @@ module link_align
     end
   end
 
-  // Confirmation flags on the deskewed word, one stage behind it. The CRC-8
-  // is registered on its own, because the check and the compare together
-  // do not fit one cycle.
+  // Confirmation flags on the deskewed word, one stage behind it. The check
+  // byte is registered as three shares of two LUT levels each (as in the
+  // deframer), because the check and the compare together do not fit one
+  // cycle.
   logic [LINK_W-1:0] word_held;
-  logic [7:0]        word_crc8;
+  logic [7:0]        share_low, share_middle, share_high;
+  logic [7:0]        word_share_low, word_share_middle, word_share_high;
   logic              word_is_a;
   logic              word_is_b;
   logic              word_is_idle;
 
+  link_crc8_share #(.MASK(64'h0000_0000_FFFF_FFFF), .CHECK(1'b1)) check_low (
+    .word  (word),
+    .share (share_low)
+  );
+
+  link_crc8_share #(.MASK(64'h0000_FFFF_0000_0000)) check_middle (
+    .word  (word),
+    .share (share_middle)
+  );
+
+  link_crc8_share #(.MASK(64'hFFFF_0000_0000_0000)) check_high (
+    .word  (word),
+    .share (share_high)
+  );
+
   always_ff @(posedge clk) begin
-    word_held    <= word;
-    word_crc8    <= crc8_control(word);
-    word_is_a    <= (word_held == TRAIN_A);
-    word_is_b    <= (word_held == TRAIN_B);
-    word_is_idle <= (word_crc8 == word_held[7:0]) && (word_held[63:62] == CW_IDLE)
-                    && (word_held[15:10] == '0);
+    word_held         <= word;
+    word_share_low    <= share_low;
+    word_share_middle <= share_middle;
+    word_share_high   <= share_high;
+    word_is_a         <= (word_held == TRAIN_A);
+    word_is_b         <= (word_held == TRAIN_B);
+    word_is_idle      <= ((word_share_low ^ word_share_middle ^ word_share_high) == '0)
+                         && (word_held[63:62] == CW_IDLE) && (word_held[15:10] == '0);
   end
 
   // ==========================================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// link_crc_step.sv : CRC-32 state step and data term in LUT4 groups
+// link_crc_step.sv : CRC-32 and CRC-8 terms in LUT4 groups
 // ============================================================================
 
 module link_crc_step
@@ -81,15 +81,16 @@ endmodule
 // Data term of a 64-bit word, one half at a time
 // ============================================================================
 
-// term = D(data & MASK), D being the data matrix of 64 bits. The masked
-// bits of a result bit are XORed in LUT4 groups of four and the groups in
-// two more levels. Left to itself, synthesis shares terms between bits and
-// builds chains of six. It shares the file of the state step, so no file
-// list changes.
+// term = D(data & MASK), D being the data matrix of BITS bits (64, 32, 16
+// or 8). The masked bits of a result bit are XORed in LUT4 groups of four
+// and the groups in two more levels. Left to itself, synthesis shares terms
+// between bits and builds chains of six. It shares the file of the state
+// step, so no file list changes.
 /* verilator lint_off DECLFILENAME */
 module link_crc_term
   import link_pkg::*;
 #(
+  parameter int          BITS = 64,
   parameter logic [63:0] MASK = '1
 ) (
   input  logic [63:0] data,
@@ -111,7 +112,10 @@ module link_crc_term
   endfunction
 
   for (genvar i = 0; i < 32; i++) begin : g_bit
-    localparam logic [63:0] ROW   = CRC32_DATA_64[64*i +: 64] & MASK;
+    localparam logic [32*64-1:0] ROWS = (BITS == 64) ? CRC32_DATA_64 :
+                                        (BITS == 32) ? CRC32_DATA_32 :
+                                        (BITS == 16) ? CRC32_DATA_16 : CRC32_DATA_8;
+    localparam logic [63:0] ROW   = ROWS[64*i +: 64] & MASK;
     localparam int          COUNT = $countones(ROW);
 
     logic [GROUPS-1:0] part;
@@ -143,6 +147,78 @@ module link_crc_term
     end
 
     assign term[i] = ^part;
+  end
+
+endmodule
+
+// ============================================================================
+// Share of the control word check byte
+// ============================================================================
+
+// share = C(word & MASK), C being the CRC-8 matrix of the control word,
+// with the received check byte (word bits 7:0) added when CHECK is set. The
+// check byte is linear in the word, so shares over disjoint masks XOR to
+// zero exactly when a word's check byte is right. The inputs are grouped in
+// LUT4s as in the CRC-32 term, so a share of up to 16 inputs per bit is two
+// levels deep and the whole byte three.
+module link_crc8_share
+  import link_pkg::*;
+#(
+  parameter logic [63:0] MASK  = '1,
+  parameter bit          CHECK = 1'b0
+) (
+  input  logic [63:0] word,
+  output logic [7:0]  share
+);
+
+  localparam int GROUPS = 16;
+
+  function automatic int nth_set(input logic [63:0] mask, input int n);
+    int seen;
+    nth_set = -1;
+    seen    = 0;
+    for (int j = 0; j < 64; j++) begin
+      if (mask[j]) begin
+        if (seen == n) nth_set = j;
+        seen++;
+      end
+    end
+  endfunction
+
+  for (genvar i = 0; i < 8; i++) begin : g_bit
+    localparam logic [63:0] ROW   = (CRC8_ROWS[64*i +: 64] & MASK)
+                                    | (CHECK ? (64'd1 << i) : 64'd0);
+    localparam int          COUNT = $countones(ROW);
+
+    logic [GROUPS-1:0] part;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      if (4*g >= COUNT) begin : g_empty
+        assign part[g] = 1'b0;
+      end else begin : g_used
+        logic [3:0] operand;
+
+        always_comb begin
+          operand = '0;
+          for (int k = 0; k < 4; k++)
+            if (4*g + k < COUNT) operand[k] = word[nth_set(ROW, 4*g + k)];
+        end
+
+`ifdef SYNTHESIS
+        LUT4 #(.INIT(16'h6996)) group (
+          .A (operand[0]),
+          .B (operand[1]),
+          .C (operand[2]),
+          .D (operand[3]),
+          .Z (part[g])
+        );
+`else
+        assign part[g] = ^operand;
+`endif
+      end
+    end
+
+    assign share[i] = ^part;
   end
 
 endmodule

@@ -39,7 +39,7 @@ module link_deframer
 
   logic              valid_1, valid_2;
   logic [LINK_W-1:0] word_1, word_2;
-  logic [7:0]        check_low_1, check_high_1;
+  logic [7:0]        share_low_1, share_middle_1, share_high_1;
   logic              format_ok_1;
   logic              train_a_1, train_b_1;
   logic              pass_2, training_2;
@@ -65,24 +65,44 @@ module link_deframer
       valid_1    <= aligned;
       valid_2    <= valid_1 && aligned;
       training_2 <= train_a_1 || train_b_1;
-      pass_2     <= valid_1 && (train_a_1 || train_b_1 || ((check_low_1 == check_high_1) && format_ok_1));
+      pass_2     <= valid_1 && (train_a_1 || train_b_1
+                                || (((share_low_1 ^ share_middle_1 ^ share_high_1) == '0) && format_ok_1));
     end
   end
 
+  // Check byte shares
+  // No share bit takes more than 16 inputs, so each share is two LUT levels
+  // from the aligned word, and stage 2 only tests that the three XOR to zero.
+  // Left to itself, synthesis built the whole byte in five levels.
+  logic [7:0] share_low, share_middle, share_high;
+
+  link_crc8_share #(.MASK(64'h0000_0000_FFFF_FFFF), .CHECK(1'b1)) check_low (
+    .word  (word),
+    .share (share_low)
+  );
+
+  link_crc8_share #(.MASK(64'h0000_FFFF_0000_0000)) check_middle (
+    .word  (word),
+    .share (share_middle)
+  );
+
+  link_crc8_share #(.MASK(64'hFFFF_0000_0000_0000)) check_high (
+    .word  (word),
+    .share (share_high)
+  );
+
   always_ff @(posedge clk) begin
-    word_1   <= word;
-    // The check byte is linear in the word, so each half's share is formed
-    // apart, the received byte added to the low half, and the halves must
-    // agree. The format test is taken in the same stage.
-    check_low_1  <= crc8_control({32'd0, word[31:0]}) ^ control_0.crc8;
-    check_high_1 <= crc8_control({word[63:32], 32'd0});
-    format_ok_1  <= (control_0.cw_type == CW_IDLE && control_0.burst_len == '0)
-                    || (control_0.cw_type == CW_BURST && control_0.burst_len != '0
-                        && control_0.burst_len <= 6'(MAX_BURST));
-    train_a_1 <= (word == TRAIN_A);
-    train_b_1 <= (word == TRAIN_B);
-    word_2   <= word_1;
-    empty_2  <= train_a_1 || train_b_1 || (control_1.burst_len == '0);
+    word_1         <= word;
+    share_low_1    <= share_low;
+    share_middle_1 <= share_middle;
+    share_high_1   <= share_high;
+    format_ok_1    <= (control_0.cw_type == CW_IDLE && control_0.burst_len == '0)
+                      || (control_0.cw_type == CW_BURST && control_0.burst_len != '0
+                          && control_0.burst_len <= 6'(MAX_BURST));
+    train_a_1      <= (word == TRAIN_A);
+    train_b_1      <= (word == TRAIN_B);
+    word_2         <= word_1;
+    empty_2        <= train_a_1 || train_b_1 || (control_1.burst_len == '0);
   end
 
   // ==========================================================================

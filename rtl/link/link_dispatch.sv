@@ -82,8 +82,7 @@ module link_dispatch
   logic [31:0]       tail_term_1, tail_term_2, tail_term_3;
   logic [31:0]       tail_expected_1, tail_expected_2, tail_expected_3;
   logic              tail_length_ok_1, tail_length_ok_2, tail_length_ok_3;
-  logic [31:0]       crc_final;
-  logic [31:0]       crc_expected;
+  logic [31:0]       crc_difference;
   logic              final_valid;
   logic              final_length_ok;
   logic              verdict;
@@ -113,6 +112,22 @@ module link_dispatch
     .term      (held_term),
     .term_high (held_term_high),
     .next      (crc_advanced)
+  );
+
+  // The 16-bit terms of a closing word's two candidate halves, formed a
+  // stage early in two LUT levels each, so that the byte count only selects
+  // one. A mux ahead of the term let synthesis build five levels.
+  logic [31:0] half_term_low, half_term_high;
+  logic [31:0] tail_half_low_1, tail_half_high_1;
+
+  link_crc_term #(.BITS(16), .MASK(64'h0000_0000_0000_FFFF)) tail_half_low (
+    .data ({48'd0, held_word[15:0]}),
+    .term (half_term_low)
+  );
+
+  link_crc_term #(.BITS(16), .MASK(64'h0000_0000_0000_FFFF)) tail_half_high (
+    .data ({48'd0, held_word[47:32]}),
+    .term (half_term_high)
   );
 
   // The tail steps of 32, 16 and 8 bits, each in three LUT levels
@@ -153,7 +168,7 @@ module link_dispatch
       tail_valid_2 <= tail_valid_1;
       tail_valid_3 <= tail_valid_2;
       final_valid  <= tail_valid_3;
-      if (final_valid) verdict <= (crc_final == crc_expected) && final_length_ok;
+      if (final_valid) verdict <= (crc_difference == '0) && final_length_ok;
 
       if (in_data) begin
         held_valid <= 1'b1;
@@ -196,6 +211,8 @@ module link_dispatch
     tail_bytes_1     <= in_eof_bytes;
     tail_word_1      <= held_word;
     tail_term_1      <= crc32_data_term({32'd0, held_word[31:0]}, 32);
+    tail_half_low_1  <= half_term_low;
+    tail_half_high_1 <= half_term_high;
     tail_expected_1  <= in_crc32;
     tail_length_ok_1 <= header_ok && (word_count == expected_words) && (in_eof_bytes == expected_last);
 
@@ -205,7 +222,7 @@ module link_dispatch
     // stage early and the byte count only selects one of them
     for (int k = 0; k < 4; k++)
       tail_byte_terms_2[k] <= crc32_data_term({56'd0, tail_word_1[16*k +: 8]}, 8);
-    tail_term_2      <= crc32_data_term({48'd0, tail_bytes_1[2] ? tail_word_1[47:32] : tail_word_1[15:0]}, 16);
+    tail_term_2      <= tail_bytes_1[2] ? tail_half_high_1 : tail_half_low_1;
     tail_expected_2  <= tail_expected_1;
     tail_length_ok_2 <= tail_length_ok_1;
 
@@ -215,8 +232,9 @@ module link_dispatch
     tail_expected_3  <= tail_expected_2;
     tail_length_ok_3 <= tail_length_ok_2;
 
-    crc_final       <= tail_odd_3 ? final_advanced : tail_state_3;
-    crc_expected    <= ~tail_expected_3;
+    // The received CRC is added in the same LUT as the last step's select,
+    // so the verdict only tests 32 bits for zero
+    crc_difference  <= (tail_odd_3 ? final_advanced : tail_state_3) ^ ~tail_expected_3;
     final_length_ok <= tail_length_ok_3;
   end
 

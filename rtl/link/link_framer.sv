@@ -323,11 +323,24 @@ module link_framer
 
   logic [31:0] data_low_1;
   logic [31:0] data_high_1;
+  logic [31:0] head_term_low;
+  logic [31:0] head_term_high;
+
+  // Each half in three LUT levels. Left to itself, synthesis built five.
+  link_crc_term #(.MASK(LOW_WORD)) head_low_half (
+    .data (head.data),
+    .term (head_term_low)
+  );
+
+  link_crc_term #(.MASK(HIGH_WORD)) head_high_half (
+    .data (head.data),
+    .term (head_term_high)
+  );
 
   always_ff @(posedge clk) begin
     data[1]     <= head.data;
-    data_low_1  <= crc32_data_term(head.data & LOW_WORD, 64);
-    data_high_1 <= crc32_data_term(head.data & HIGH_WORD, 64);
+    data_low_1  <= head_term_low;
+    data_high_1 <= head_term_high;
     data_term_2 <= data_low_1 ^ data_high_1;
     for (int s = 2; s <= 7; s++) data[s] <= data[s-1];
   end
@@ -370,6 +383,23 @@ module link_framer
   logic [31:0] byte_terms_6 [4];
   logic [31:0] one_term_7;
   logic [31:0] crc_final;
+  logic [31:0] two_half_low_4, two_half_high_4;
+
+  // The 16-bit terms of the two halves that the last word can need, formed
+  // a stage early in two LUT levels each, so that the byte count only
+  // selects one
+  logic [31:0] two_term_low, two_term_high;
+
+  link_crc_term #(.BITS(16), .MASK(64'h0000_0000_0000_FFFF)) two_half_low (
+    .data ({48'd0, tail_word[3][15:0]}),
+    .term (two_term_low)
+  );
+
+  link_crc_term #(.BITS(16), .MASK(64'h0000_0000_0000_FFFF)) two_half_high (
+    .data ({48'd0, tail_word[3][47:32]}),
+    .term (two_term_high)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) tail_valid <= '0;
     else        tail_valid <= {tail_valid[6:3], (info[2].kind == SLOT_DATA) && info[2].last};
@@ -393,7 +423,9 @@ module link_framer
     tail_prev_4  <= tail_prev_3;
     four_term_4  <= four_term_3;
     four_state_5 <= tail_bytes[4][2] ? (four_low_4 ^ four_high_4 ^ four_term_4) : tail_prev_4;
-    two_term_5   <= crc32_data_term({48'd0, tail_bytes[4][2] ? tail_word[4][47:32] : tail_word[4][15:0]}, 16);
+    two_half_low_4  <= two_term_low;
+    two_half_high_4 <= two_term_high;
+    two_term_5   <= tail_bytes[4][2] ? two_half_high_4 : two_half_low_4;
 
     // 2 bytes
     two_low_6    <= crc32_state_term(four_state_5 & LOW_HALF, 16);

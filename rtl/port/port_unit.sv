@@ -434,9 +434,12 @@ module port_unit
   logic [FIFO_ADDR_W:0]  decision_write_count;
   logic [FIFO_ADDR_W:0]  decision_read_count;
 
+  // Block RAM with a read register, to keep 50 distributed RAM cells per
+  // port off the congested logic
   async_fifo #(
-    .WIDTH  (DECISION_W),
-    .ADDR_W (FIFO_ADDR_W)
+    .WIDTH         (DECISION_W),
+    .ADDR_W        (FIFO_ADDR_W),
+    .READ_REGISTER (1'b1)
   ) decision_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_board_rst_n),
@@ -496,9 +499,11 @@ module port_unit
   // Transmit side (rgmii_tx_clk)
   // ==========================================================================
 
-  // The head decision is held in a register, and it is loaded on a FIFO
-  // count one cycle old (less the load of that cycle), so neither the
-  // pairing logic nor the load depends on the FIFO's empty flag.
+  // The head decision is held in a register and fetched on a FIFO count one
+  // cycle old, so neither the pairing logic nor the fetch depends on the
+  // FIFO's empty flag. The FIFO's read register takes the fetch and the head
+  // register takes it a cycle later, so a fetch waits until the head is free
+  // and the count has seen the previous fetch.
   logic                  decision_valid;
   logic [DECISION_W-1:0] decision_word;
   logic                  decision_pop;
@@ -514,8 +519,8 @@ module port_unit
     .rst_n  (tx_enabled)
   );
 
-  assign decision_ready = decision_loaded ? decision_count[FIFO_ADDR_W:1] != '0 : decision_count != '0;
-  assign decision_load  = tx_enabled && decision_ready && (!decision_valid || decision_pop);
+  assign decision_ready = decision_count != '0;
+  assign decision_load  = tx_enabled && decision_ready && !decision_valid && !decision_loaded;
 
   always_ff @(posedge rgmii_tx_clk or negedge tx_board_rst_n) begin
     if (!tx_board_rst_n) begin
@@ -525,13 +530,13 @@ module port_unit
     end else begin
       decision_count  <= decision_read_count;
       decision_loaded <= decision_load;
-      if (decision_load)     decision_valid <= 1'b1;
+      if (decision_loaded)   decision_valid <= 1'b1;
       else if (decision_pop) decision_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge rgmii_tx_clk) begin
-    if (decision_load) decision_word <= decision_fifo_word;
+    if (decision_loaded) decision_word <= decision_fifo_word;
   end
 
   // Frames taken from the TX buffer, counted at their header word, and the
