@@ -1288,7 +1288,11 @@ its port, and no descriptor is lost to it.
 A port has credit while its decisions in flight, which are the descriptors
 passed to the core less the decisions handed to its decision FIFO, plus the
 write-side count of that FIFO are below 30. The decision FIFO holds 32
-entries, and the port raises its ready from a count one cycle old while that
+entries in three block RAMs of 36 bits with their read register. The
+transmit side fetches the next decision only while its head register is
+empty and takes it into the head one cycle later, so the next decision is
+in the head within three transmit cycles after the head frees, against at
+least 84 cycles per frame. The port raises its ready from a count one cycle old while that
 count is below 31. A decision that the core offers to a port was in flight in
 the cycle before, so that cycle's count was at most 30 - 1 = 29 and the ready
 is high. The queue registers each port's write-side count as it arrives
