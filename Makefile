@@ -67,6 +67,7 @@ unit:
 	scripts/run_table_clear.sh
 	scripts/run_ds_queue.sh
 	scripts/run_link_refuse.sh
+	scripts/run_counter_rate.sh
 
 ooc:
 	scripts/ooc_table.sh

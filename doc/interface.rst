@@ -87,12 +87,15 @@ bring the total to 247 of the package's 259 user I/O.
 ------------
 
 The bus is SPI mode 0 (SCK idle low, data sampled on the rising edge and
-changed on the falling edge), most significant bit first. A transaction is
-framed by spi_cs_n low. The host sends a command byte and a 16-bit word
-address. A read then has one dummy byte, after which the engine returns
-32-bit words. A write is followed by 32-bit words from the host. The address
-increments after every word, except when it names a FIFO pop register, where
-it stays. A burst that reaches a pop register therefore stays on it.
+changed on the falling edge), most significant bit first. The engine changes
+spi_miso after the rising edge on which the host sampled the previous bit,
+which a mode 0 host accepts because the bit is held for the time given in
+section 3.2. A transaction is framed by spi_cs_n low. The host sends a command
+byte and a 16-bit word address. A read then has one dummy byte, after which
+the engine returns 32-bit words. A write is followed by 32-bit words from the
+host. The address increments after every word, except when it names a FIFO pop
+register, where it stays. A burst that reaches a pop register therefore stays
+on it.
 
 The command bytes are listed below.
 
@@ -103,12 +106,14 @@ Code    Name    Sequence on the bus
 0x03    READ    command, address[15:8], address[7:0], dummy byte, data words
 ======= ======= ===========================================================
 
-Any other command byte makes the engine ignore the rest of the transaction
-and leave spi_miso low. A write takes effect when the 32nd bit of its word has
-been sampled. A word that is cut short by spi_cs_n rising is discarded. Each
-read word is taken from its register in the eight SCK cycles before its first
-bit is driven, that is during the dummy byte for the first word and during the
-last byte of the previous word for later words.
+spi_miso is low from spi_cs_n falling until the first bit of read data, and
+through the whole of a write. Any other command byte makes the engine ignore
+the rest of the transaction and leave spi_miso low. A write takes effect when
+the 32nd bit of its word has been sampled. A word that is cut short by
+spi_cs_n rising is discarded. Each read word is taken from its register in the
+eight SCK cycles before its first bit is driven, that is during the dummy byte
+for the first word and during the last byte of the previous word for later
+words.
 
 A word read from a pop register leaves its FIFO only when all 32 of its bits
 have been clocked out. The host unit holds a popped word until then, and a
@@ -134,15 +139,19 @@ last SCK falling edge to spi_cs_n high              50                ns
 spi_cs_n high between transactions                  100               ns
 spi_mosi setup before SCK rising edge               15                ns
 spi_mosi hold after SCK rising edge                 25                ns
+spi_miso valid after SCK rising edge                         50       ns
+spi_miso hold after SCK rising edge                 25                ns
 spi_miso valid after SCK falling edge                        40       ns
 spi_miso valid after spi_cs_n low (first bit)                40       ns
 spi_miso high impedance after spi_cs_n high                  40       ns
 =================================================== ======== ======== ======
 
-The spi_miso figure is three core periods (32 ns) for the synchronizer and
-the edge detector plus the output path. At 10 MHz it leaves 10 ns of the
-50 ns half period for the host's setup time and the board. A host with a
-larger setup time must lower the SCK frequency.
+spi_miso changes two to three core periods (21 to 32 ns) after the rising
+edge reaches the synchronizer, plus the input and output paths. The bit is
+therefore held long after the host has sampled it, and it is valid about
+50 ns before the next rising edge at 10 MHz, whatever the SCK duty cycle.
+With the shortest high time it is also valid within 5 ns of the falling
+edge.
 
 The host unit has eight SCK cycles to fetch a read word, 800 ns or 75 core
 cycles at 10 MHz. A core-window access completes within 32 core cycles, so a

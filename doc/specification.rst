@@ -831,14 +831,20 @@ length upstream and max(64, payload length + 34) downstream). Packets wrap at
 2\ :sup:`32` and bytes at 2\ :sup:`40`. Dropped and punted frames are not
 counted in the records.
 
-An update reads both words and writes both back, four SRAM accesses. The
-SRAM returns read data two cycles after the address (an assumed figure, given
-with the SRAM timing budget). The controller compares every new request with
-the updates in flight. An update for a record that is already in flight is
-merged into it, so the record is read once and written with both additions,
-and no read ever returns a stale value. Host reads, clears and read-and-clears
-enter the same queue and are served in order with the frame updates. A
-read-and-clear returns the record and writes zero as one step.
+An update reads both words and writes both back, four SRAM accesses. The SRAM
+returns read data two cycles after the address (an assumed figure, given with
+the SRAM timing budget). The controller works in frames of eleven SRAM cycles:
+four reads of the two records that enter, three idle cycles in which the SRAM
+releases the data bus, and four writes of the two records read in the frame
+before. It takes read data in its input registers three cycles after the
+address leaves the pins, through an input delay of 45 taps on each data pin
+(External Interface Timing Budgets, sections 5.3 and 5.4). The controller
+compares every new request with the updates in flight. An update for a record
+that is already in flight is merged into it, so the record is read once and
+written with both additions, and no read ever returns a stale value. Host
+reads, clears and read-and-clears enter the same queue and are served in order
+with the frame updates. A read-and-clear returns the record and writes zero as
+one step.
 
 12 Punt and Inject
 ==================
@@ -1130,6 +1136,15 @@ Every forwarded frame costs four SRAM accesses, so 64-byte frames on all
 ports in both directions need 11.905 M x 2 x 4 = 95.2 M accesses/s. The SRAM
 gives 150 M x 0.7 = 105 M/s at the 70% efficiency of the requirements, a
 margin of 9.3%. Host counter accesses add well under 0.1 M/s.
+
+The controller serves two records in every eleven-cycle frame (section 11),
+8 accesses in 11 cycles or 72.7%, which is 109.1 M accesses/s and more than
+the 105 M/s of the requirements. The worst case of 23.81 M record updates/s
+then fills 23.81 / 27.27 = 87.3% of the frames, a margin of 12.7%, before any
+merge of updates to one record. A frame takes at most two new requests, so a
+burst of updates waits in the 16-entry counter queue and then in the core's
+two 4-entry count queues, and the core stalls a direction only when its count
+queue is full.
 
 14.4 Upstream Latency
 ---------------------

@@ -183,9 +183,10 @@ voltage and temperature then joins the budget.
 The SRAM runs at 150 MHz (T = 6.667 ns). Address, control and write data leave
 from output registers in the I/O cells, the data output enables from the
 tristate registers of the same cells, and read data is taken in their input
-registers, all clocked by ``sram_clk_int``. ``sram_clk`` comes from an ODDRX1F
-with D0 = 0 and D1 = 1, so its rising edge leaves on the falling edge of
-``sram_clk_int``, half a period after the edge that launches the command. Every
+registers behind a DELAYG, all clocked by ``sram_clk_int``. ``sram_clk`` comes
+from an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge leaves on the
+falling edge of ``sram_clk_int``, half a period after the edge that launches
+the command. Every
 SRAM pin therefore leaves through the same cell type on the same primary clock,
 and the skew between them is the datasheet's t_SK. Section 5.5 evaluates the
 earlier build with fabric pin registers.
@@ -215,7 +216,10 @@ The routed figures of the I/O-cell build come from the pin-constrained probe
 of runs/io_budget.md, seed 1, because the whole design with the pins in the
 I/O cells has been packed but not yet routed. Every SRAM pin leaves its
 IOLOGIC through the dedicated 0.100 ns path, and nextpnr gives the clock no
-delay to any IOLOGIC, so the routed skew is zero.
+delay to any IOLOGIC, so the routed skew is zero. The input delays and the
+eleven-cycle frame of sections 5.3 and 5.4 were built after that run. They
+change no path between a pin and its IOLOGIC, and the routed figures of the
+whole design with them are still to come.
 
 5.2  Write
 ----------
@@ -229,34 +233,65 @@ edge. The margins at the SRAM are M_setup = T/2 - δ - t_SK - 0.1 ns - tS =
 
 Read data launched by an SRAM clock edge is captured in the input registers on
 the ``sram_clk_int`` edge one and a half periods after that SRAM edge left the
-FPGA. The round trip of clock out and data back takes 0.8 to 1.2 ns on the
-board. The margins at the FPGA are:
+FPGA, three cycles after the command's pin cycle (READ_DELAY = 3 of the
+counter unit). The round trip of clock out and data back takes 0.8 to 1.2 ns
+on the board. With the pin going straight to the input register the margins
+at the FPGA are:
 
 - M_setup = 1.5 T - δ - t_CK,max - 1.2 ns - tCO - t_SU = 1.97 ns;
 - M_hold = t_CK,min + 0.8 ns + tDOH - T/2 - δ - t_H = -0.27 ns.
 
-This capture point is READ_DELAY = 3 of the counter unit. The RTL has
-READ_DELAY = 2, which captures half a period after the SRAM edge, and then
-M_setup = 1.97 ns - T = -4.70 ns. The read fails as built on any board. With
-READ_DELAY = 3 the hold margin fails by 0.27 ns on the assumed figures, and
-closes if t_CK,min - t_H is at least 1.57 ns in the datasheet, or with a
-narrower high-time spread. Otherwise a DELAYG on each data input moves the
-capture later. It packs with the input register into the top banks' I/O
-cells (probe run of runs/io_budget.md), and 20 taps (0.5 ns, 0.1 ns of it
-variation) would leave 0.13 ns of hold and 1.37 ns of setup.
+The sampling point therefore lies late in the window at the pin. A DELAYG of n
+taps in USER_DEFINED mode ahead of each input register delays the data by
+d = n t_tap and moves the sampling point back by d. Nothing in the clock path
+matches the delay line, so it varies by the 20 % of section 3 (assumed). The
+margins become M_setup = 1.97 ns - 1.2 d and M_hold = -0.27 ns + 0.8 d, which
+are equal at n = 44.7. The counter unit's data pins use n = 45 (INPUT_TAPS of
+``counter_sram_io``). The settings are compared below.
+
+=======================================  ========  ========  ======
+Capture                                  M_setup   M_hold    Result
+=======================================  ========  ========  ======
+READ_DELAY 2, no delay (commit 8ec4aa9)  -4.70 ns  --        fail
+READ_DELAY 3, no delay                   1.97 ns   -0.27 ns  fail
+READ_DELAY 3, 20 taps                    1.37 ns   0.13 ns   pass
+READ_DELAY 3, 45 taps, as built          0.62 ns   0.63 ns   pass
+=======================================  ========  ========  ======
+
+READ_DELAY = 2 captured half a period after the SRAM edge and failed on any
+board. Of the passing settings, 45 taps is kept because the hold margin rests
+on minimum figures (t_CK,min, tDOH, the shortest trace), which are the least
+certain, and 20 taps would leave only 0.13 ns there. The DELAYG packs with the
+input register into the top banks' I/O cells (runs/io_budget.md, section 6.3).
+When the datasheet value of t_tap is entered, n must be worked out again.
+
+The testbench's SRAM model applies every term of this section at its worst
+case to every read. At the FPGA pins it drives the read data only from
+t_CK,max + 1.2 ns + δ + tCO + t_SU + 0.2 d after the launching edge until
+t_CK,min + 0.8 ns - δ + tDOH - t_H - 0.2 d after the next edge, and random
+data outside that window, so a capture that misses either margin reads wrong
+counters.
 
 5.4  Bus Turn-Around
 --------------------
 
-When a write follows a read, the FPGA starts to drive the data pins T/2 before
-the SRAM edge that takes the write data, while the SRAM stops driving tCHZ
-after the previous edge. The controller leaves two idle cycles after the last
-read, which the formula already counts. The margin against contention at the
-SRAM pins is M_turn = T/2 - δ - tCHZ - 0.1 ns - t_SK = -0.35 ns. A third idle
-cycle adds T and gives 6.32 ns. Eight accesses then take eleven cycles, 109 M
-accesses/s against the 95.2 M/s of counter traffic. Note that at the FPGA pins
-the SRAM's last bit arrives one trace delay later still, so the overlap seen
-there is larger by 0.4 to 0.6 ns.
+When a write follows a read, the FPGA starts to drive the data pins at the
+start of the write's pin cycle, T/2 before the SRAM edge that takes the write
+data. The SRAM stops driving tCHZ after the edge that follows its last data
+launch. With k idle cycles between the read and the write on the pins, the
+margin against contention at the SRAM pins is
+M_turn = (k - 1.5) T - δ - tCHZ - 0.1 ns - t_SK. Two idle cycles give
+-0.35 ns and three give 6.32 ns, so the controller leaves three. Note that at
+the FPGA pins the SRAM's last bit arrives one trace delay later still, so the
+margin seen there is smaller by 0.4 to 0.6 ns.
+
+The controller's frame is therefore eleven cycles long: four reads, three
+idle cycles and four writes. Eight accesses take eleven cycles, 109.1 M
+accesses/s, and the counter traffic of the specification's worst case,
+95.2 M accesses/s, fills 87.3 % of the frames (Specification, section 14.3).
+The testbench's SRAM model stops driving the bus δ + tCHZ + 0.1 ns + t_SK
+after the edge that follows its last launch and reports a pin fault if a
+write cycle starts on the pins before then.
 
 5.5  Fabric Pin Registers
 -------------------------
@@ -280,7 +315,8 @@ t_PCK                                           0.5 to 1.0 ns      assumed
 t_IB, t_OB, t_BM, t_FF                          section 1          assumed, routed
 ==============================================  =================  ===============
 
-The margins of the two builds are listed below.
+The margins of the two builds are listed below, both with READ_DELAY = 3, no
+input delay and two idle cycles before a write.
 
 ===========  ================  =============
 Check        fabric registers  I/O registers
@@ -394,20 +430,27 @@ moves it by up to t_drift. The margin is M_rx = E - t_AP2 - t_tap -
 
 The host bus runs in SPI mode 0 at up to 10 MHz. The slave samples spi_sck,
 spi_cs_n and spi_mosi with ``core_clk`` (T_core = 10.667 ns) through two-flop
-synchronizers, and it changes spi_miso on the core edge after its synchronizer
-shows the SCK falling edge. The pin figures of the slave are those of the
-Interface: Ports, Host Bus and Registers, section 3.2, and are listed below.
+synchronizers. It changes spi_miso on the core edge after its synchronizer
+shows the SCK rising edge, on which the host has already sampled the previous
+bit. The pin figures of the slave are those of the Interface: Ports, Host Bus
+and Registers, section 3.2, and are listed below.
 
 =====================================  =========
 Parameter at the FPGA pins             Value
 =====================================  =========
 spi_mosi setup before SCK rising edge  15 ns min
 spi_mosi hold after SCK rising edge    25 ns min
+spi_miso valid after SCK rising edge   50 ns max
+spi_miso hold after SCK rising edge    25 ns min
 spi_miso valid after SCK falling edge  40 ns max
+spi_miso valid after spi_cs_n low      40 ns max
 spi_cs_n low to first SCK rising edge  50 ns min
 =====================================  =========
 
 The terms are listed below, with the routed figures of commit bb40f09, seed 1.
+That build changed spi_miso after the falling edge. The present slave moves no
+pin and adds no logic between a pin and its register, but its placement will
+differ, and the routed figures of the new build are still to come.
 
 =====================================  =================  ========================
 Term                                   Value              Source
@@ -416,7 +459,8 @@ SCK period                             100 ns             --
 SCK high or low time                   45 ns min          assumed, 45 to 55 % duty
 MOSI valid after SCK falling edge      10 ns max          assumed
 MISO setup before SCK rising edge      5 ns               assumed
-board delay, each way                  1 ns max           assumed
+MISO hold after SCK rising edge        5 ns               assumed
+board delay, each way                  0 to 1 ns          assumed
 skew of SCK against MOSI at the FPGA   0.5 ns             assumed
 spi_cs_n low to first SCK rising edge  50 ns min          assumed
 spi_sck pad to its synchronizer        3.342 to 3.686 ns  routed
@@ -428,33 +472,51 @@ t_IB, t_OBS, t_PCK, t_FF               section 1          assumed, routed
 
 The slave itself needs MOSI stable from (mosi - sck)max + t_FF + t_BM =
 1.30 ns before to T_core + t_FF + (sck - mosi)max + t_BM = 10.78 ns after the
-SCK rising edge at its pins, well inside its 15 ns and 25 ns figures. spi_miso
-changes at most t_IB + 3.686 ns + t_FF + 3 T_core + 4.880 ns + t_OBS =
-45.7 ns after the SCK falling edge at the pins, of which the routed part and
-the sampling alone take 40.8 ns. The slave therefore misses its own 40 ns
-figure by 5.7 ns. The output enable of spi_miso follows spi_cs_n through one
-LUT (2.149 to 2.601 ns routed), so the pin is driven at most 7.5 ns after
-spi_cs_n falls. The value of the first bit against the 40 ns figure was not
-evaluated. The margins are listed below.
+SCK rising edge at its pins, well inside its 15 ns and 25 ns figures.
 
-======================  =====================  =======
-Check                   Margin                 Value
-======================  =====================  =======
-MOSI setup              45 - 10 - 0.5 - 15     19.5 ns
-MOSI hold               45 - 0.5 - 25          19.5 ns
-MISO setup at the host  45 - 2 x 1 - 45.7 - 5  -7.7 ns
-CS_N lead               50 - 50                0 ns
-======================  =====================  =======
+An SCK rising edge at the pins reaches the first synchronizer stage, which
+takes it on the next core edge. The shift register changes two core periods
+later, and the new bit leaves through the routing to the pad and the output
+buffer. Both ends sit on ``core_clk``, so t_PCK cancels. spi_miso therefore
+changes between t_IB,min + 3.342 ns + 2 T_core + 4.263 ns + t_OBS,min =
+30.9 ns and t_IB,max + 3.686 ns + t_FF + 3 T_core + 4.880 ns + t_OBS,max =
+45.7 ns after the rising edge at the pins, inside the 25 ns and 50 ns figures.
+With the shortest high time of 45 ns the bit is valid at most 0.7 ns after the
+falling edge, inside the 40 ns figure.
 
-The MISO path fails. Lowering SCK does not close it cheaply, because the host
-would need a low time of 52.7 ns, about 9.5 MHz at 50 % duty and 8.5 MHz at
-45 %. The slave can instead change spi_miso on the rising edge that it
-detects, which mode 0 allows because the host has sampled the bit on that
-edge. spi_miso then changes two to four core cycles after the rising edge at
-the pin, which holds the bit at least 23 ns after the host samples it, and the
-setup margin at the host becomes M = 100 - 2 - 4 T_core - t_OS,max - 5 =
-50.3 ns - t_OS,max. With t_OS,max = 0.150 ns + t_PCK + 4.880 ns + t_OBS =
-10.0 ns the margin is 40.3 ns.
+The output enable of spi_miso follows spi_cs_n through one LUT (2.149 to
+2.601 ns routed), so the pin is driven at most t_IB + 2.601 ns + t_OBS =
+7.5 ns after spi_cs_n falls. The bit driven then is low, because the shift
+register is cleared while the synchronizer shows spi_cs_n high, within
+3 T_core of its rising edge and long before the 100 ns between transactions
+end. spi_miso stays low through the command, the address and the dummy byte.
+The first bit of read data is loaded after the rising edge of the last dummy
+bit and has the timing of every later bit. The margins are listed below.
+
+=============================  =======================  =======
+Check                          Margin                   Value
+=============================  =======================  =======
+MOSI setup                     45 - 10 - 0.5 - 15       19.5 ns
+MOSI hold                      45 - 0.5 - 25            19.5 ns
+MISO setup at the host         100 - 2 x 1 - 45.7 - 5   47.3 ns
+MISO hold at the host          30.9 - 2 x 0 - 5         25.9 ns
+first bit after spi_cs_n low   50 - 2 x 1 - 7.5 - 5     35.5 ns
+CS_N lead                      50 - 50                  0 ns
+=============================  =======================  =======
+
+Up to commit 8ec4aa9 the slave changed spi_miso after the falling edge, and the
+synchronizer delay had to fit into the SCK low time. The margin at the host was
+45 - 2 x 1 - 45.7 - 5 = -7.7 ns. Moving the first synchronizer stage and the
+spi_miso register into I/O cells would remove most of the routing, but with the
+assumed I/O register figures it leaves only 1 to 3 ns, still tied to the SCK
+duty cycle, so the change of edge was chosen.
+
+The testbench's host drives SCK with a 45 ns low and a 55 ns high time and
+spi_cs_n with the shortest lead, lag and gap. It delays the engine's inputs by
+the longest input path above plus the board, and spi_miso by the longest
+output path plus the board. It checks the host's setup time at every rising
+edge, the hold time with the spread of both paths subtracted, and a low
+spi_miso through the command, address and dummy bytes.
 
 8  PHY Management
 =================
@@ -558,15 +620,16 @@ RGMII receive, port 4, as built      1.07 ns   -0.06 ns  fail
 RGMII receive, port 4, DEL_VALUE 62  0.38 ns   0.41 ns   pass
 RGMII transmit                       0.10 ns   0.10 ns   pass
 SRAM write, I/O registers            1.25 ns   2.25 ns   pass
-SRAM read, READ_DELAY 3              1.97 ns   -0.27 ns  fail
-SRAM read, READ_DELAY 2 as built     -4.70 ns  --        fail
-SRAM turn-around, two idle cycles    -0.35 ns  --        fail
+SRAM read, READ_DELAY 3, 45 taps     0.62 ns   0.63 ns   pass
+SRAM read, READ_DELAY 2 (8ec4aa9)    -4.70 ns  --        fail
 SRAM turn-around, three idle cycles  6.32 ns   --        pass
+SRAM turn-around, two (8ec4aa9)      -0.35 ns  --        fail
 Link transmit                        0.91 ns   --        pass
 Link receive                         0.27 ns   --        pass
 SPI MOSI                             19.5 ns   19.5 ns   pass
-SPI MISO, falling-edge change        -7.7 ns   --        fail
-SPI MISO, rising-edge change         40.3 ns   --        pass
+SPI MISO, rising-edge change         47.3 ns   25.9 ns   pass
+SPI MISO, first bit after spi_cs_n   35.5 ns   --        pass
+SPI MISO, falling edge (8ec4aa9)     -7.7 ns   --        fail
 MDIO write                           201.3 ns  201.3 ns  pass
 MDIO read                            91.9 ns   --        pass
 Flash MOSI                           36.7 ns   35.7 ns   pass

@@ -116,9 +116,15 @@ corruption waits until it has started.
 --------
 
 The SRAM model takes address, control and write data on the rising edge of
-``sram_clk``, returns read data 3 ns after the following edge and holds it
-1.3 ns past the next one (the assumed figures of the SRAM timing budget), and
-drives noise outside that window. It checks that ``sram_ce2``,
+``sram_clk``. It sees every pin at the FPGA and applies the pin, board and
+part figures of the SRAM timing budget itself, each at its worst case. Read
+data is correct at the FPGA pins only inside the window of the budget's
+section 5.3, narrowed by the input register's setup and hold and the drift of
+the delay line, and is noise outside it. The model checks setup and hold at
+its own inputs, and that no write cycle starts before its outputs turn off
+(section 5.4). It takes the FPGA's bus drive from the write cycles, because a
+released bus does not read as high impedance through the engine's hierarchy
+in Verilator. It also checks that ``sram_ce2``,
 ``sram_ce3_n``, ``sram_cke_n``, ``sram_zz`` and ``sram_mode`` hold their
 levels, that every access loads its address, that the byte enables of a
 write are all low and that no access leaves the counter records. Its contents
@@ -127,11 +133,16 @@ start as noise at every board reset, so a missed clearing is seen.
 2.4 Host
 --------
 
-The host model runs SPI mode 0 at 10 MHz with the timing of the interface
-document's section 3.2: 60 ns from ``spi_cs_n`` low to the first edge, MOSI
-changed on the falling edge, MISO sampled on the rising edge, 120 ns between
-transactions. Transactions are queued and carried out one at a time, so any
-number of test processes can use the bus.
+The host model runs SPI mode 0 at 10 MHz with a 45 ns low and a 55 ns high
+time and the shortest ``spi_cs_n`` lead, lag and gap of the interface
+document's section 3.2 (50, 50 and 100 ns). It changes MOSI 10 ns after the
+falling edge and samples MISO on the rising edge. The engine's inputs arrive
+late by the longest routed input path of the host SPI budget plus 1 ns, and
+MISO by the longest output path plus 1 ns. The model checks 5 ns of MISO
+setup at every rising edge, 5 ns of hold with the path spread subtracted,
+and a low MISO before the first read bit and during writes. Transactions are
+queued and carried out one at a time, so any number of test processes can
+use the bus.
 
 2.5 PHY Management
 ------------------

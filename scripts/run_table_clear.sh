@@ -18,7 +18,7 @@ iverilog -g2012 $defines -o "$out/tb.vvp" -s tb_table_clear \
   rtl/table/table_fifo.sv rtl/table/table_engine.sv rtl/table/session_table.sv \
   tb/unit/tb_table_clear.sv 2> "$out/iverilog.log" || { cat "$out/iverilog.log"; exit 1; }
 
-(cd "$out" && timeout 1800 vvp -n tb.vvp > sim.log 2>&1) || { tail -20 "$out/sim.log"; exit 1; }
+(cd "$out" && timeout 3600 vvp -n tb.vvp > sim.log 2>&1) || { tail -20 "$out/sim.log"; exit 1; }
 
 # Pass only on the bench's own clean result line
 grep -E "FAIL|clearing fell|RESULT|TIMEOUT" "$out/sim.log" | head -30

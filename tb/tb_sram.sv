@@ -62,8 +62,10 @@ module tb_sram #(
   // its delay line narrow the window further, so that a register sampling
   // the delayed pin with no aperture of its own sees correct data exactly
   // when the budget passes. Outside the window the pins carry random data.
-  localparam int VALID_FROM_PS  = CK_MAX_PS + 2 * TRACE_MAX_PS + HIGH_PS + T_CO_PS + IN_SETUP_PS + DRIFT_PS;
-  localparam int VALID_UNTIL_PS = CK_MIN_PS + 2 * TRACE_MIN_PS - HIGH_PS + T_DOH_PS - IN_HOLD_PS - DRIFT_PS;
+  localparam int VALID_FROM_PS  = CK_MAX_PS + 2 * TRACE_MAX_PS + HIGH_PS + T_CO_PS +
+                                  IN_SETUP_PS + DRIFT_PS;
+  localparam int VALID_UNTIL_PS = CK_MIN_PS + 2 * TRACE_MIN_PS - HIGH_PS + T_DOH_PS -
+                                  IN_HOLD_PS - DRIFT_PS;
 
   // The outputs turn off tCHZ after the edge that follows the last launch.
   // The FPGA must not start a write cycle before then, less the two skews.
@@ -201,8 +203,9 @@ module tb_sram #(
           if (driving)
             pin_fault("write while the SRAM drives the bus");
           else if (write_start < release_time)
-            pin_fault($sformatf("write cycle starts %0d ps after the edge that follows the last read, %0d needed",
-                                write_start - (release_time - RELEASE_PS), RELEASE_PS));
+            pin_fault($sformatf(
+              "write cycle starts %0d ps after the edge that follows the last read, %0d needed",
+              write_start - (release_time - RELEASE_PS), RELEASE_PS));
           else if ($time - data_change < SETUP_NEED_PS)
             pin_fault($sformatf("write data set up %0d ps before the clock, %0d needed",
                                 $time - data_change, SETUP_NEED_PS));
@@ -252,7 +255,8 @@ module tb_sram #(
           if (shown == id) out_data = noise();
         end
       join_none
-    end else if (driving && last_launch_edge >= 0 && $time - last_launch_edge < period + period / 2) begin
+    end else if (driving && last_launch_edge >= 0 &&
+                 $time - last_launch_edge < period + period / 2) begin
       longint count;
       count = launch_count;
       release_time = $time + RELEASE_PS;

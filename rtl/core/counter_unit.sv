@@ -240,8 +240,8 @@ module counter_unit
   logic request_waiting;
   logic popped_last;
 
-  assign request_pop = request_waiting && !popped_last && !sram_quiesce && phase < PHASE_COMPARE &&
-                       (!held_valid[0] || !held_valid[1]);
+  assign request_pop = request_waiting && !popped_last && !sram_quiesce &&
+                       phase < PHASE_COMPARE && (!held_valid[0] || !held_valid[1]);
 
   always_ff @(posedge sram_clk_int or negedge sram_rst_n) begin
     if (!sram_rst_n) begin
@@ -382,7 +382,8 @@ module counter_unit
       response_issue <= (phase == 4'd2 || phase == 4'd3) &&
                         entry_valid[{!read_set, phase == 4'd3}] &&
                         entry_op[{!read_set, phase == 4'd3}] != COUNT_ADD;
-      owed_increment <= phase == PHASE_APPLY ? 2'(response_new[0]) + 2'(response_new[1]) : 2'd0;
+      owed_increment <= phase == PHASE_APPLY ? 2'(response_new[0]) + 2'(response_new[1])
+                                             : 2'd0;
     end
   end
 
@@ -468,7 +469,8 @@ module counter_unit
       // Phases 7 and 9 write word 0, phases 8 and 10 word 1
       command_select  = entry_writes[write_index];
       command_write   = 1'b1;
-      command_address = {5'd0, entry_direction[write_index], entry_session[write_index], !phase[0]};
+      command_address = {5'd0, entry_direction[write_index], entry_session[write_index],
+                         !phase[0]};
       write_value     = phase[0] ? result_word0[write_index[0]] : result_word1[write_index[0]];
     end
   end

@@ -30,7 +30,7 @@ Runs outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | the two Murphi protocol models (rumur) |
-| `make unit` | the port smoke, table clear and link refusal benches (Icarus) and the downstream descriptor queue bench (Verilator) |
+| `make unit` | the port smoke and table clear benches (Icarus), and the downstream descriptor queue, link refusal and counter rate benches (Verilator) |
 | `make faults-top` | the planted faults drawn from the whole RTL, each against the CI list of the top-level testbench |
 | `make ooc` | each unit alone, placed and routed out of context |
 | `make full` | the release run of doc/release.rst: 10 ms Verilator run, coverage, Icarus four-state run, planted faults of the top set, netlist smoke test, four seeds placed and routed, both configuration images, crossing report, hold check |
