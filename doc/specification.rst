@@ -1095,6 +1095,20 @@ frame is started when the aggregator accepts it from the RX buffer, which can
 be while the frame before it is still being sent, so a frame accepted before
 the bit was seen is still sent whole. The levels are derived in section 14.5.
 
+The bit holds every frame of the port, whatever its decision. A frame to be
+punted, dropped or discarded as unpaired waits at the head of the RX buffer
+like a forwarded one, and is copied, skipped or discarded only after the bit
+clears, in its turn of the round robin. A held punt is judged against the room
+in the punt buffer after the bit clears and counts in PUNT_FULL only if it
+does not fit then. A held unpaired frame counts in UP_UNPAIRED when it is
+discarded. The core's decisions are not held, so the punt policer, the session
+policer and the drop counters of the core count a held frame when its
+descriptor is decided. A head decision that has no frame is discarded whatever
+the bit. Frames that arrive behind a held frame fill the RX buffer and are
+dropped there (RX_OVERFLOW) once it is full. The IDLE word of a training block
+carries every XOFF bit set (section 13.3), so while the receiver follows the
+device's training blocks every port is held, punts included.
+
 14 Sizes and Margins
 ====================
 

@@ -359,8 +359,9 @@ module link_aggregator
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       settled[p]   = (recent[p] == '0) && !active[p];
-      eligible[p]  = settled[p] && !quiesce
-                     && (class_skip[p] || (class_pair[p] && (!class_forward[p] || !remote_xoff[p])));
+      // A port whose XOFF bit is set is not served at all, so its punts,
+      // drops and unpaired frames wait at the buffer head like its forwards
+      eligible[p]  = settled[p] && !quiesce && !remote_xoff[p] && (class_skip[p] || class_pair[p]);
       pop_stale[p] = settled[p] && class_pop[p] && head_valid[p] && !popped[p];
     end
   end

@@ -425,7 +425,7 @@ module link_framer
     four_state_5 <= tail_bytes[4][2] ? (four_low_4 ^ four_high_4 ^ four_term_4) : tail_prev_4;
     two_half_low_4  <= two_term_low;
     two_half_high_4 <= two_term_high;
-    two_term_5   <= tail_bytes[4][2] ? two_half_high_4 : two_half_low_4;
+    two_term_5      <= tail_bytes[4][2] ? two_half_high_4 : two_half_low_4;
 
     // 2 bytes
     two_low_6    <= crc32_state_term(four_state_5 & LOW_HALF, 16);

@@ -459,3 +459,216 @@ f3f025d did not finish in time. The framer proof reads the CRC steps without
 proof stopped on the DP16KD cells of its queue RAM under `SYNTHESIS`. The
 dispatcher and link_tx_core changes alter the timing by one cycle and are
 checked only by the testbench.
+
+## 11. Wide XOR terms on both sides
+
+The receive target of section 9 was missed on one seed by a half of the
+deframer's check byte. Run b0 is commit 8ec4aa9 as it stands. Its link
+logic differs from that of run r6 by the refused-frame and unpaired-event
+changes of commits e631ca5 and b565de8, none of them in the check byte, yet
+the miss moved to seed 4 and to a second copy of the same function.
+
+```
+align.word -> align.word_crc8 (5 levels)                         5.23 ns  (b0 seed 4, rx)
+dispatch.crc_final -> verdict (5 levels)                         4.50 ns  (b0 seed 1, rx)
+dispatch.tail_bytes_1 -> tail_term_2 (5 levels)                  4.68 ns  (b0 seed 3, rx)
+framer.head -> data_low_1 (5 levels)                             4.85 ns  (b0 seed 2, tx)
+```
+
+All four are XOR trees of 16 to 64 inputs that synthesis was left to map.
+ABC shares subterms between result bits and builds chains of five LUT
+levels where three suffice, so the depth followed whichever copy the placer
+spread furthest. The CRC-32 steps and the dispatcher's word term were
+already placed as LUT4 groups (section 6). The remaining trees now are too.
+
+- The control-word check byte is formed as three shares that must XOR to
+  zero: bits 31:0 with the received byte, bits 47:32 and bits 63:48. No
+  share bit has more than 16 inputs, so each share is two levels of LUT4
+  groups (`link_crc8_share`, in link_crc_step.sv). The deframer and the
+  aligner's confirmation flags both use it, and their stage-2 tests only
+  check the XOR of three registered bytes. The two copies compute the same
+  registers, and synthesis merges them.
+- The framer's two data term halves use `link_crc_term` (three levels), as
+  the dispatcher's already did.
+- The 16-bit tail terms of the framer and the dispatcher were a mux of two
+  halves ahead of the term. Both halves' terms are now formed a stage
+  early (`link_crc_term` with the new BITS parameter, two levels) and the
+  byte count selects one.
+- The dispatcher's verdict compared two 32-bit registers. The received CRC
+  is now added in the LUT that selects the last step, so the verdict tests
+  one register for zero.
+
+Every change keeps the cycle behaviour exactly. `yosys equiv_make`,
+`equiv_simple -seq 2` and `equiv_induct -seq 2` prove each changed block
+equal to that of commit 8ec4aa9. The changed block is read with `SYNTHESIS`
+defined and the LUT4 cells given their behaviour, so the groups that
+synthesis sees are the ones proved. The deframer and the framer were also
+proved as simulated (without `SYNTHESIS`). The dispatcher's simulation
+checks cannot be read by the proof, so both of its sides are read as
+synthesized. The proofs ran outside the repository. Each proof and the
+fault planted in a copy to see it fail are listed below.
+
+| Block         | Signals proved | Planted fault                            | Result of the fault              |
+|---------------|---------------:|------------------------------------------|----------------------------------|
+| link_deframer |            510 | middle share mask loses bit 33           | `pass_2` unproven                |
+| link_deframer |            510 | LUT4 group INIT 0x6997, synthesized view | `pass_2` unproven                |
+| link_align    |          3,797 | low share mask loses bit 8               | `word_is_idle` unproven          |
+| link_framer   |          8,698 | high 16-bit tail term mask loses bit 0   | 12 bits of `two_term_5` unproven |
+| link_dispatch |         10,953 | received CRC added without its inversion | `verdict` unproven               |
+
+The runs are `OOC_JOBS=3 taskset -c 7-9 scripts/ooc_link.sh 1 2 3 4` in a
+worktree of commit 8ec4aa9: b0 unchanged, b1 with the check-byte shares in
+the deframer and the aligner, b2 with every change above. `OOC_JOBS` is new
+and places at most that many seeds at once, so three seeds ran side by
+side and the fourth after them. Each run took about 9 minutes.
+
+| Clock        | Constraint | b0 1   | b0 2   | b0 3   | b0 4   | b1 1   | b1 2   | b1 3   | b1 4   | b2 1   | b2 2   | b2 3   | b2 4   |
+|--------------|-----------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|
+| link_tx_sclk | 200        | 220.22 | 206.27 | 205.30 | 202.39 | 203.87 | 210.88 | 209.64 | 198.77 | 213.45 | 198.93 | 224.37 | 203.83 |
+| link_rx_sclk | 200        | 222.32 | 213.54 | 213.81 | 191.20 | 207.00 | 193.80 | 198.85 | 214.45 | 217.82 | 197.24 | 218.39 | 218.91 |
+| core_clk     | 125        | 191.53 | 194.93 | 196.62 | 194.70 | 190.44 | 183.59 | 186.78 | 190.51 | 174.28 | 177.81 | 168.89 | 174.95 |
+
+Run b1 moved the receive misses to the dispatcher's 16-bit term (seed 2,
+5.16 ns) and its verdict (seed 3, 5.03 ns), which b2 then changed. In b2 no
+receive path of seeds 1, 3 and 4 is a CRC term any more. The worst paths
+of b2 are listed below.
+
+```
+align.word_held -> align.word_is_idle                            4.59 ns  (b2 seed 1, rx)
+framer.total -> carry chain -> burst readiness flag              4.68 ns  (b2 seed 1, tx)
+align.no_eye -> sequencer countdown (2.32 ns on its first net)   5.07 ns  (b2 seed 2, rx)
+framer.head.need -> carry chain -> burst readiness flag          5.03 ns  (b2 seed 2, tx)
+deframer.train_b_1 -> deframer.empty_2 .CE                       4.58 ns  (b2 seed 3, rx)
+framer.loaded -> framer.issue .CE                                4.46 ns  (b2 seed 3, tx)
+align.word_held -> align.word_is_idle                            4.57 ns  (b2 seed 4, rx)
+framer.total -> carry chain -> burst readiness flag              4.91 ns  (b2 seed 4, tx)
+```
+
+Run b2 meets both link clocks on seeds 1, 3 and 4 and misses both on seed
+2, link_rx_sclk at 197.24 MHz and link_tx_sclk at 198.93 MHz. Neither miss
+is a CRC term. The receive miss is the eye-scan flag `no_eye`, one register
+read by the sequencer, which the placer put beside the lane flags it
+reduces, 2.32 ns away. The transmit misses of b1 and b2 are the framer's
+burst readiness compares and the read side of the decision FIFO
+(rtl/lib/async_fifo.sv, whose empty flag is a subtraction tested for
+zero), which the transmit changes did not touch. In b0 to b2 the same
+transmit logic placed at anything from 198.77 to 224.37 MHz, so the
+transmit side still sits within the spread of placement. core_clk fell
+from about 195 to about 174 MHz and stays far above 125 MHz. Utilization
+of b2 seed 1 is 8,562 TRELLIS_FF and 11,811 TRELLIS_COMB, against 8,442
+and 11,400 for b0, mostly the LUT4 groups that ABC had shared.
+
+## 12. Punts held by the upstream XOFF bit
+
+The aggregator held only forwarded frames for a port whose upstream XOFF
+bit was set. A punt, a dropped frame or an unpaired frame of that port was
+still eligible and was taken from the RX buffer, so punts reached the host
+while the forwarding device held the port, against specification sections
+2.1 and 13.6. The cause was the eligibility term, which tested the bit only
+for a paired FORWARD decision.
+
+```
+eligible[p] = settled[p] && !quiesce
+              && (class_skip[p] || (class_pair[p] && (!class_forward[p] || !remote_xoff[p])));
+```
+
+The bit now gates the port as a whole, so every frame of the port waits at
+the head of its buffer, whatever its decision, and the rules added to
+specification section 13.6 follow. A head decision without a frame is still
+discarded, because it takes nothing from the buffer. The term loses an
+input and gains no logic.
+
+Run b3 added this change to b2 together with a second register on the
+eye-scan flag `no_eye` (the receive miss of b2 seed 2), for which the
+centring state waited for its loaded count of 3. It met link_tx_sclk on
+all four seeds but missed link_rx_sclk on seeds 1 and 3, on the receive
+reset copy to the aligner (5.28 ns, 4.41 ns of it routing) and on the
+deframer's training flags (5.07 ns), paths the change did not touch. The
+`no_eye` change was dropped so as to keep the aligner as proved and tested
+in section 11. Run b4 is b2 with the aggregator change alone, placed two
+seeds at a time (`OOC_JOBS=2`) while the testbench was being built.
+
+| Clock        | Constraint | b2 1   | b2 2   | b2 3   | b2 4   | b3 1   | b3 2   | b3 3   | b3 4   | b4 1   | b4 2   | b4 3   | b4 4   |
+|--------------|-----------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|-------:|
+| link_tx_sclk | 200        | 213.45 | 198.93 | 224.37 | 203.83 | 202.96 | 206.53 | 205.38 | 208.12 | 215.24 | 200.64 | 208.55 | 206.14 |
+| link_rx_sclk | 200        | 217.82 | 197.24 | 218.39 | 218.91 | 189.57 | 215.10 | 197.20 | 214.22 | 206.44 | 204.83 | 204.62 | 220.51 |
+| core_clk     | 125        | 174.28 | 177.81 | 168.89 | 174.95 | 188.82 | 194.33 | 183.52 | 185.43 | 185.39 | 188.61 | 196.43 | 188.75 |
+
+Run b4 meets both link clocks and core_clk on all four seeds. Its worst
+paths are listed below. The aggregator's eligibility is not among them, and
+the one aggregator path is the fetcher's stream count.
+
+```
+desc_fifo.wr_binary -> write count (carry chain)                4.84 ns  (b4 seed 1, rx)
+decision_fifo write pointer -> rd_binary .CE                     4.65 ns  (b4 seed 1, tx)
+align.word_held -> align.word_is_idle                            4.88 ns  (b4 seed 2, rx)
+framer.total -> carry chain -> burst readiness flag              4.98 ns  (b4 seed 2, tx)
+align.word_held -> align.word_is_idle                            4.89 ns  (b4 seed 3, rx)
+aggregator.fetch_open -> stream count enable                     4.80 ns  (b4 seed 3, tx)
+receive board reset copy -> remote_xoff .LSR                     4.53 ns  (b4 seed 4, rx)
+framer.total -> carry chain -> burst readiness flag              4.85 ns  (b4 seed 4, tx)
+```
+
+The margins are small. The worst paths of b4 lie between 4.53 and 4.98 ns
+against 5.00 ns, and runs b0 to b4 show single seeds moving by up to
+25 MHz between builds whose logic on that side did not change. A whole
+design takes more of it back, so the figures of b4 are no promise of the
+routed design.
+
+## 13. Tests and what was not checked
+
+The testbench runs below were made with `scripts/run_tb.sh`, seed 1, on
+three cores of a machine shared with other work, so their wall times are
+longer than on an idle machine. The state of run b2 passed the CI
+list and the link tests of the whole list, 12 of 12. The state of run b4
+passed the same 12 and `punt_and_inject`, on a build of the bench that
+holds one more test (below) and is otherwise the committed bench. The b4
+runs were started as three invocations sharing one output folder, so the
+pass counts that two of them printed at the end are wrong (the shared
+`results.txt` was overwritten). Every run's RESULT and SUMMARY line reads
+PASS.
+
+| Test                    | b2   | Wall time | b4   | Wall time |
+|-------------------------|------|----------:|------|----------:|
+| selftest                | pass | 1 s       | pass | 0 s       |
+| icarus_smoke            | pass | 95 s      | pass | 89 s      |
+| ci_short                | pass | 1,912 s   | pass | 1,348 s   |
+| ci_errors               | pass | 2,117 s   | pass | 1,475 s   |
+| ci_stalls               | pass | 416 s     | pass | 627 s     |
+| ci_reset                | pass | 561 s     | pass | 792 s     |
+| ci_cw_error             | pass | 363 s     | pass | 538 s     |
+| ci_same_session         | pass | 1,173 s   | pass | 947 s     |
+| ci_mdio                 | pass | 145 s     | pass | 146 s     |
+| link_lane_skew          | pass | 918 s     | pass | 332 s     |
+| link_loss_mid_frame     | pass | 752 s     | pass | 855 s     |
+| link_control_word_error | pass | 712 s     | pass | 667 s     |
+| punt_and_inject         |      |           | pass | 820 s     |
+| punt_under_xoff (bench) | fail | 366 s     | pass | 367 s     |
+
+No CI test sets an upstream XOFF bit while a punt waits. `ci_stalls` holds
+ports with XOFF but sends no punts, and the punt tests send no XOFF. The
+new rule was therefore checked by a test written for this work and kept
+outside the repository, `punt_under_xoff`. It holds port 2 with its XOFF
+bit, sends three PADI frames on port 2 and one on port 3, and reads the
+punt buffer after 40 us and again 40 us after the bit clears. On the state
+of b4 it read one punt of port 3 and then the three of port 2. On the
+aggregator of b2 it failed with `3 port 2 punts read while its XOFF bit was
+set`.
+
+The whole design of the b4 state was synthesized with `flow/synth.sh` to
+46,919 LUT4, 3,974 CCU2C and 159 DP16KD (46,555 LUT4 at commit 8ec4aa9) and
+packed with `flow/pack.sh`, whose log check is clean. After these runs the
+alignment of three assignments in link_framer was tidied (whitespace only),
+and the lint of `scripts/lint.sh` was run again.
+
+The following were not checked. No whole design was placed and routed with
+these changes, and the DDR cells, edge clocks and pins of link_io are not
+timed out of context. The aggregator change is a change of behaviour and
+was not proved equal to anything. It was checked only by the runs above.
+Held drops and held unpaired frames, the hold during the device's training
+blocks and PUNT_FULL after a held burst were not exercised by any test. The
+`no_eye` register of run b3 was timed only and is not in the tree. The
+read side of the decision FIFO (rtl/lib/async_fifo.sv) appears among the
+worst transmit paths of b1, b3 and b4. Testing the read pointers for
+equality instead of subtracting them would shorten it, but that was not
+tried. The whole test list (`scripts/run_tb.sh all`) was not run.
