@@ -91,7 +91,10 @@ frame is not written, takes no sequence number, sends no descriptor and is
 counted once in TX_BUFFER_DROPS of the port its header names, so every good
 frame of a port is either kept with its descriptor or counted as refused.
 The refusal comes before the checks end, so a refused frame that then fails
-them is also counted as failed.
+them is also counted as failed. A frame that was not refused, passes the
+checks and finds the crossing FIFO full is dropped and counted once in
+TX_BUFFER_DROPS of its port. A frame that was not refused and fails the
+checks is counted as failed only, whether the FIFO has room or not.
 
 The downstream descriptor queue in the core clock takes one descriptor per
 core cycle from that FIFO and appends it to the 64-entry queue of its port.

@@ -69,6 +69,26 @@ are listed below, in MHz.
 Three of four seeds meet 125 MHz. Seed 3 fails in the core's downstream
 decision handover (section 4.7).
 
+Runs 17 and 18 follow that path (section 4.8). Both were made on the tree of
+commit 8ec4aa9 with only `rtl/core/core_engine.sv` changed, with
+`OUT=build/ooc_r17 scripts/ooc_core.sh core_engine` and the same for run
+18, the four seeds held to three cores that other jobs also used. The code of
+run 16 was first placed again on seed 3 alone and gave 121.89 MHz on the
+same path, so seed 3 of run 16 is reproduced on commit 8ec4aa9. The
+routed maximum frequencies are listed below, in MHz.
+
+| Seed | Run 16 | Run 17 | Run 18 |
+|------|--------|--------|--------|
+| 1    | 133.71 | 126.31 | 129.55 |
+| 2    | 130.62 | 129.35 | 121.64 |
+| 3    | 121.89 | 118.65 | 133.35 |
+| 4    | 129.00 | -      | -      |
+
+Run 18 is the final code. It meets 125 MHz on seeds 1 and 3 and misses it
+on seed 2 by 2.7%, in the session table's port-B hold. Seed 4 of runs 17
+and 18 was still rerouting overused wires after 35 and 32 minutes of
+routing (10,801 and 29,285 wires) and was stopped.
+
 ## 3. Resources
 
 The synthesis figures are listed below. The policer row comes from a
@@ -297,6 +317,72 @@ count FIFO, 30 columns from its sinks. The next step is to give the count
 FIFO push its own copy of the handover, or to form the count FIFO's room
 flag a cycle ahead, so that the handover net is short. It was not made.
 
+### 4.8 Count queue and issue queue pushes
+
+The code of run 16 was placed again on seed 3 and gave the same 121.89 MHz.
+Its worst path starts at the downstream drop flag, runs through `ds_go` and
+the count FIFO's push into that FIFO's full flag, which `ds_go` reads:
+
+    clk-to-q 0.40 0.40 drop_counters.load_inc_LUT4_C_Z_TRELLIS_FF_CE.Q   (ds_drop_valid)
+    logic    0.18 3.94 ds_go_LUT4_Z.F
+    routing  2.42 6.36 Net ds_go (32,38) -> (62,18)
+    logic    0.18 6.54 ds_count_fifo.do_push_LUT4_Z.F
+    setup    0.00 8.20 ds_go_LUT4_Z_D_TRELLIS_FF_Q.DI                     (ds_count_full)
+
+The path is a loop from the full flag through the handover back to the
+flag. `ds_go` also enables the skid and output registers of the wide
+downstream decision, so its LUT was placed beside them and the count FIFO
+lay 30 columns away. Run 17 pushes each count queue from a flop set by the
+handover, a cycle later, with the request data taken every cycle from the
+held register. A direction hands over at most every other cycle (section
+4.2), so the late push has updated the full flag before the next handover
+reads it, and the room test is as exact as before. The drain also waits for
+the two push flops.
+
+Run 17 met 125 MHz on seeds 1 and 2. No worst path passed through the count
+queues. Seed 3 failed at 118.65 MHz in the issue stage, from a grant flop
+through the one-hot port select and the issue queue push into the queue's
+flags:
+
+    clk-to-q 0.40 0.40 up_grant_TRELLIS_FF_Q_7.Q
+    logic    0.18 3.24 issue_queue.do_push_LUT4_Z_D_LUT4_Z.F
+    routing  1.98 5.22 Net issue_queue.do_push_LUT4_Z_A[3] (75,40) -> (62,60)
+    logic    0.18 5.40 issue_queue.do_push_LUT4_Z.F
+    routing  2.19 7.59 Net issue_queue.do_push (62,60) -> (73,37)
+    setup    0.00 8.43 table_unit.accept_..._TRELLIS_FF_Q.DI                (issue queue flag)
+    1.29 ns logic, 7.13 ns routing
+
+The push was the AND of each grant with its source's valid input, so that a
+source that had dropped its descriptor pushed nothing and returned its
+credit. A source never drops a granted descriptor, because every source
+holds its head until it is taken, and the simulation check "a granted
+source dropped its descriptor" watches this. Run 18 pushes the issue queue
+from one flop (`granted`) set with any grant, and the credit and queue-place
+counters no longer subtract a lost grant. The valid inputs now reach only
+the registered copies of section 4.1. Synthesis of run 18 gave 16,257 LUT4,
+17,265 flops and 475 CCU2C, against 16,439, 17,214 and 489 for commit
+8ec4aa9.
+
+Run 18 met 125 MHz on seeds 1 (129.55 MHz) and 3 (133.35 MHz). Seed 1's
+worst path runs from the response FIFO's read pointer through its LUT RAM
+into the decision flags (7.72 ns, 6.24 ns routing). Seed 2 fails at 121.64
+MHz inside the session table, from the maintenance engine's request through
+the age RAM compare and `pb_accept` into a port-B enable:
+
+    clk-to-q 0.40 0.40 table_unit.engine.request_TRELLIS_FF_Q_23.Q
+    routing  1.83 2.23 Net ... (71,50) -> (37,50)
+    logic    0.18 4.98 table_unit.stage3_bank_en[2]_..._LUT4_Z_1.F          (6 levels)
+    routing  1.47 6.45 Net ... (36,49) -> (56,45)
+    setup    0.00 8.22 table_unit.stage3_bank_en[2]_..._TRELLIS_FF_Q.CE
+    1.84 ns logic, 6.39 ns routing
+
+Seed 3's worst path is the same kind, through the reverse-map compare, at
+7.50 ns. The compares of the map and
+age targets are not registered ahead the way the bank compare is (section
+4.6), because a new map or age request is decided in its first cycle. Giving
+them the bank's settling cycle would delay every map and age access by one
+cycle and change the pipeline protocol model, and it was not made.
+
 ## 5. Counter unit
 
 The counter unit runs in frames of ten SRAM cycles: reads of two new records
@@ -348,8 +434,10 @@ in MHz, with the change that the run added.
 | 14  | fetch row compared in two-bit pieces                         | 129.42 | -      | -      | 121.26 |
 | 15  | slot-write kind one-hot (seed 4 only)                        | -      | -      | -      | 122.23 |
 | 16  | engine quiesce flop, registered report FIFO flags            | 133.71 | 130.62 | 121.89 | 129.00 |
+| 17  | count queues pushed from a flop                              | 126.31 | 129.35 | 118.65 | -      |
+| 18  | issue queue pushed from the grant flop                       | 129.55 | 121.64 | 133.35 | -      |
 
-Runs 13 to 16 did not run the counter unit.
+Runs 13 to 18 did not run the counter unit.
 The SRAM clock of the counter unit is listed below in the same way. Runs 10
 and 11 ran one seed at a time, and every seed resynthesized the same
 sources.
@@ -425,6 +513,46 @@ so failed. Run again once the testbench runs had ended, the script passed
 in 628 s (`RESULT: 0 errors`, the clear ending 8,195 cycles after each
 release).
 
+The code of run 17 was run with `scripts/run_tb.sh --out build/tb --jobs 3
+--timeout 1800` on the CI list. Seven of nine runs passed, and `ci_short`
+and `ci_errors` reached the 1,800 s limit with no failed check, each
+getting about 45% of a core. The code of run 18 was then run from a copy of
+the tree in which `core_reset_first_cycle` expected the first upstream head
+two cycles after the offer (a bench change that was not kept, see below),
+with `--jobs 3 --timeout 3600` on three cores that other jobs also used.
+Every run passed. The results are listed below.
+
+| Test                                 | Result | Wall time |
+|--------------------------------------|--------|-----------|
+| `selftest`                           | pass   | 0 s       |
+| `icarus_smoke`                       | pass   | 158 s     |
+| `ci_short`                           | pass   | 899 s     |
+| `ci_errors`                          | pass   | 1,335 s   |
+| `ci_stalls`                          | pass   | 450 s     |
+| `ci_reset`                           | pass   | 501 s     |
+| `ci_cw_error`                        | pass   | 525 s     |
+| `ci_same_session`                    | pass   | 663 s     |
+| `ci_mdio`                            | pass   | 196 s     |
+| `core_reset_first_cycle`             | pass   | 324 s     |
+| `core_reset_decisions_in_flight`     | pass   | 933 s     |
+| `core_reset_long_downstream`         | pass   | 483 s     |
+| `core_reset_during_insert`           | pass   | 901 s     |
+| `downstream_oversubscribed`          | pass   | 1,262 s   |
+| `downstream_oversubscribed_ipv4`     | pass   | 1,877 s   |
+| `downstream_oversubscribed_byte`     | pass   | 1,546 s   |
+| `downstream_oversubscribed_tx_reset` | pass   | 1,425 s   |
+| `downstream_tx_reset_bursts`         | pass   | 1,175 s   |
+| `downstream_moves`                   | pass   | 1,152 s   |
+
+In `core_reset_first_cycle` the upstream heads were offered in core cycle 2
+after the release and the first was taken in cycle 4, the downstream head
+offered and taken in cycle 2. The test of the repository asks for the first
+cycle (specification section 15.5) and stays a listed miss. A change of
+the specification and the test to two cycles was considered and not made,
+because it would turn a failing test into a passing one without a change
+of the RTL. The protocol-model cases and the rest of the
+whole list were not run on this code.
+
 ## 8. Earlier runs
 
 Run 1 used an early table (40,801 LUT4 and 173 DP16KD for core and table
@@ -471,9 +599,10 @@ registers.
 
 ## 10. Not met or not checked
 
-The core of the final code (run 16) meets 125 MHz on seeds 1, 2 and 4 and
-misses it on seed 3 (121.89 MHz), on the downstream handover of section
-4.7, so the target of four seeds is not shown. The counter unit misses
+The core of the final code (run 18) meets 125 MHz on seeds 1 and 3 and
+misses it on seed 2 (121.64 MHz), in the session table's port-B hold
+(section 4.8). Seed 4 did not finish routing, so the target of four seeds
+is not shown. The counter unit misses
 200 MHz on seed 4 (195.3 MHz) on a path inside `async_fifo`, and meets it on
 the other three. Both units meet their clocks in use on every seed.
 
@@ -493,6 +622,7 @@ During a core drain the decisions already made are handed over while their
 outputs have room, and `drained` waits for the final FIFOs, the held
 registers, the outputs and the count queues to empty. Before, the drain
 stopped the held registers, so those decisions were lost at the reset
-against the specification's core reset. After a core reset the first descriptor is taken in the third
-cycle after the release, because the valid inputs are used from registered
-copies.
+against the specification's core reset. After a core reset the first
+upstream descriptor is taken two cycles after the FIFOs first offer their
+heads, because the valid inputs are used from registered copies, against
+the first cycle of specification section 15.5 (a listed miss).
