@@ -719,6 +719,47 @@ snap_length_change                        SNAP_LENGTH changed from 64 to 32 and 
                                           whole to one of the two lengths, the old ones
                                           first, punts started 2 µs after the write
                                           cut to the new one
+host_registers                            reset value of every register of the           interface 3, no  pass
+                                          interface document after the board reset,      4
+                                          port and drop counters included; every RW
+                                          register written with all ones and a random
+                                          word and read back within its fields (k
+                                          limited to 10); RO registers ignore writes,
+                                          WO registers and 20 unused addresses read
+                                          zero; bursts over RW, RO and unused words;
+                                          unknown command bytes; one command through
+                                          each WO register; TBL_OP 7, IRQ_STATUS,
+                                          IRQ_ENABLE, IRQ_PENDING and host_irq_n;
+                                          core-window accesses within 32 core cycles
+register_reserved_bits                    every register after the board reset, and      interface 4  no  fail: POL_DATA0 and POL_DATA1 keep
+                                          every RW register after a write of all ones,                    bits outside their fields (known
+                                          reads zero outside its documented fields                        miss)
+scanner_and_tick_rates                    PUNT_TOKENS full after the board reset and     9.5, 10.1,   no  fail: 17.02 core cycles a slot at
+                                          capped by smaller bursts; SCAN_POSITION        12.1             SCAN_INTERVAL 16, 1 and 15 (known
+                                          advance at SCAN_INTERVAL 16, 1, 15, 100 and                     miss); buckets and TICK pass
+                                          0, within 3 %; TICK at 2,048 core cycles
+core_reset_registers                      TBL_OP 7, arguments and settings written,      15.3,        no  fail: table command registers
+                                          then a core reset of 300 µs: table command     interface        cleared by the core reset (known
+                                          registers kept, the other core registers at    4.1, 4.12        miss); the rest passes
+                                          their reset values, TICK held
+error_log_pops                            three uncorrectable and one correctable word   9.4, 9.5,    no  pass
+                                          written raw in slots 0 to 3, one scanner       interface
+                                          pass: slots rewritten as the all-zero word,    4.13
+                                          ECC counters and interrupt bits,
+                                          ERRLOG_NONEMPTY kept while the log holds an
+                                          entry, entries read in a burst of two and
+                                          singly, empty log and idle FIFO read zero
+drain_timeout                             port 2 RX reset with DRAIN_TIMEOUT 4 and       15.3,        no  pass
+                                          port 6 RX reset with its reset value in        interface
+                                          mid-traffic, then a core reset with            4.2
+                                          DRAIN_TIMEOUT 0: DRAIN_TIMEOUT raised only
+                                          when the time runs out, RESET_DONE, every
+                                          frame checked
+link_align_retry                          one lane without an eye (noise from the        13.3, 13.5   no  pass
+                                          forwarding device) for the first 400 µs:
+                                          never aligned while the lane has no eye,
+                                          link up within 1 ms of the lane becoming
+                                          clean, LINK_REALIGNS 0, traffic both ways
 ========================================= ============================================== ============ === ======================================
 
 The whole list was run again from a clean export of commit 01d5f67
@@ -746,6 +787,21 @@ ran in the CI list run of 21 December 2026, 03:36 UTC, which passed the
 judgement with it as the only known miss, and the other three ran from
 04:16 UTC. In the order of the table they took 855, 1,779, 1,906 and 622 µs
 of engine time and 141, 284, 272 and 91 s of processor time.
+
+The tests of ``tb/tb_tests_host.sv`` were written from the interface
+document and the specification for the lines that the coverage run of
+commit d634863 left. All but ``drain_timeout`` and ``link_align_retry`` run
+without the link or traffic, from the board reset with the PHYs held.
+``link_align_retry`` sets ``noise_lanes`` of the forwarding device, which
+replaces the bits of the chosen lanes with a pseudo-random sequence. The code
+of BAD_ARGUMENT is not given in the documents, so ``host_registers`` checks
+only that TBL_OP 7 ends with none of the other five status codes. The
+documents do not say that bits outside a register's fields read zero, and
+``register_reserved_bits`` takes them to. Five of these tests were seen to
+fail with ``+PLANT_HOST=<name>``, a planted bench fault listed with its first
+error in ``runs/coverage.md``, section 5, and the other two fail on the RTL.
+Their results come from runs with seed 1 on the RTL of commit 8ec4aa9
+(``runs/coverage.md``), not from the runs of section 8.
 
 6 Protocol-Model Cases
 ======================

@@ -105,19 +105,25 @@ def spans(numbers):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bench", default="build/tb", help="run_tb.sh output folder")
+    parser.add_argument("--bench", action="append",
+                        help="run_tb.sh output folder, repeated to merge the runs of several "
+                             "(default build/tb)")
     parser.add_argument("--out", default="build/release/coverage")
     parser.add_argument("--bar", type=float, default=BAR, help="percent of RTL lines, every unit")
     args = parser.parse_args()
 
-    bench = Path(args.bench)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    files, missing, verdicts = coverage_files(bench)
-    if missing:
-        fail(f"no coverage data from {', '.join(missing)} under {bench}")
-    if not files:
-        fail(f"no coverage data under {bench}, run scripts/run_tb.sh --coverage first")
+    files, verdicts = [], {}
+    for folder in args.bench or ["build/tb"]:
+        bench = Path(folder)
+        found, missing, results = coverage_files(bench)
+        if missing:
+            fail(f"no coverage data from {', '.join(missing)} under {bench}")
+        if not found:
+            fail(f"no coverage data under {bench}, run scripts/run_tb.sh --coverage first")
+        files += found
+        verdicts.update({(folder, test): verdict for test, verdict in results.items()})
     for data in files:
         check_dat(data)
 

@@ -70,7 +70,9 @@ all_tests="table_stages link_lane_skew fill_buckets same_session_line_rate count
   script:tests/cases/tb/two_sessions.txt
   downstream_oversubscribed downstream_oversubscribed_ipv4 downstream_oversubscribed_byte
   downstream_oversubscribed_tx_reset downstream_tx_reset_bursts core_reset_first_cycle
-  core_reset_decisions_in_flight snap_length_change"
+  core_reset_decisions_in_flight snap_length_change
+  host_registers register_reserved_bits scanner_and_tick_rates core_reset_registers error_log_pops
+  drain_timeout link_align_retry"
 
 # One run per protocol-model counterexample
 murphi_tests=""
@@ -176,8 +178,8 @@ fi
 bench="tb/tb_pkg.sv tb/tb_phy.sv tb/tb_flash.sv tb/tb_link_fd.sv tb/tb_sram.sv tb/tb_spi_host.sv
   tb/tb_probe.sv tb/tb_reset_guard.sv tb/tb_tests.sv tb/tb_top.sv"
 
-# Included by tb_tests.sv, so it enters the build through the hash only
-bench_included="tb/tb_tests_downstream.sv"
+# Included by tb_tests.sv, so they enter the build through the hash only
+bench_included="tb/tb_tests_downstream.sv tb/tb_tests_host.sv"
 
 # Netlist in place of the RTL, with the RTL packages that the bench imports.
 # Fabric cells and tristate buffers come from the yosys libraries in place,

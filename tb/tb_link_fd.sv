@@ -519,6 +519,10 @@ module tb_link_fd #(
     end
   end
 
+  // Lanes that carry noise in place of their bits, so that they show no eye
+  bit [15:0] noise_lanes = '0;
+  bit [63:0] noise_state = 64'h0123_4567_89AB_CDEF;
+
   longint   half_residue_fs;
   int       block_index;
   longint   tx_words[$];
@@ -737,6 +741,10 @@ module tb_link_fd #(
         for (int ui = 0; ui < 4; ui++) begin
           clk_raw = (ui % 2) == 0;
           for (int l = 0; l < 16; l++) lane_raw[l] = word[4*l + ui];
+          if (noise_lanes != 0) begin
+            noise_state = noise_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+            lane_raw = lane_raw ^ (noise_lanes & noise_state[63:48]);
+          end
           #(next_half());
         end
       end

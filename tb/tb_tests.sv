@@ -2918,6 +2918,7 @@ class tb_env;
   // The downstream tests reach into the RTL hierarchy
 `ifndef TB_NETLIST
 `include "tb/tb_tests_downstream.sv"
+`include "tb/tb_tests_host.sv"
 `endif
 
   // ==========================================================================
@@ -2989,6 +2990,13 @@ class tb_env;
       "core_reset_first_cycle":             test_core_reset_first_cycle();
       "core_reset_decisions_in_flight":     test_core_reset_in_flight();
       "snap_length_change":                 test_snap_length_change();
+      "host_registers":                     test_host_registers();
+      "register_reserved_bits":             test_register_reserved_bits();
+      "scanner_and_tick_rates":             test_scanner_and_tick_rates();
+      "core_reset_registers":               test_core_reset_registers();
+      "error_log_pops":                     test_error_log_pops();
+      "drain_timeout":                      test_drain_timeout();
+      "link_align_retry":                   test_link_align_retry();
 `endif
       default: begin
         if (name.len() > 7 && name.substr(0, 6) == "script:")
