@@ -595,13 +595,18 @@ ci_short                                  30 frames per port of 64 to 1,518 byte
 ci_errors                                 bad FCS, RX_ER, short, long and malformed      3, 13.2,     yes pass
                                           frames, downstream frames with a bad CRC-32,   13.4
                                           one control word error
-ci_stalls                                 64 to 128-byte frames upstream with XOFF holds 13.6         yes pass (rerun, section 8.1)
-                                          of 12 µs on four ports, short downstream
-                                          frames at link rate
+ci_stalls                                 64 to 128-byte frames upstream with XOFF holds 13.6,        yes pass (rerun, section 8.1)
+                                          of 12 µs on four ports, short downstream       interface
+                                          frames at link rate, then MALFORMED frames at  4.17
+                                          line rate on every port against downstream
+                                          FETCH_MISS frames, drop counters exact
 ci_reset                                  core and sram resets alone in mid-traffic,     15.2 to 15.5 yes pass
                                           first access after each release
-ci_cw_error                               one corrupted control word, losses as the      13.4         yes pass
-                                          model's receiver decides
+ci_cw_error                               one corrupted control word, losses as the      8.3, 13.3,   yes pass
+                                          model's receiver decides, one skew group a     13.4
+                                          lane word later; after the end checks an
+                                          uncorrectable entry refused, invalidated,
+                                          logged, counted and raising its interrupt
 ci_same_session                           one key at 64-byte line rate on all ports,     8.4, 10.1    yes pass (rerun, section 8.1)
                                           short downstream frames of its session
 ci_mdio                                   phy_rst_n low from the board reset until       interface    yes fail: MDIO setup 202.7 ns at the
@@ -760,6 +765,28 @@ link_align_retry                          one lane without an eye (noise from th
                                           never aligned while the lane has no eye,
                                           link up within 1 ms of the lane becoming
                                           clean, LINK_REALIGNS 0, traffic both ways
+downstream_queue_full_count               port 1 sent 200 frames of a 1-byte payload     2.2, 14.5,   no  fail: 100 frames lost (66 to the full
+                                          back to back by a device that ignores XOFF:    interface        queue, 34 refused), TX_BUFFER_DROPS
+                                          descriptor queue full, every lost frame        4.4              84, TX_UNPAIRED 66 (known miss)
+                                          counted once, in TX_BUFFER_DROPS, none in
+                                          TX_UNPAIRED
+downstream_refused_bad_crc                port 6 in TX reset sent six good and three     2.2, 15.3    no  pass
+                                          bad-CRC frames by a device that ignores XOFF:
+                                          TX_BUFFER_DROPS 9, LINK_CRC_ERRORS 3,
+                                          TX_UNPAIRED 0
+upstream_xoff_punt                        port 2 held by its upstream XOFF bit with a    2.1, 13.6    no  fail: punt copied while the bit is
+                                          PADI, an LCP frame, a miss and a session                        set (known miss)
+                                          frame: no punt copied, nothing on the link,
+                                          all handled once the bit clears
+downstream_waiting_frames                 port 5 busy with a maximum frame while         13.6, 14.5   no  pass, at most 42 frames waiting
+                                          frames of a 1-byte payload arrive back to
+                                          back from a device that reacts to XOFF after
+                                          0.5 µs, three rounds: at most 59 frames
+                                          waiting, none lost
+punt_buffer_full                          four whole 1,518-byte punts into the empty     12.2         no  fail: PUNT_FULL 0, two punts
+                                          punt buffer with the punt policer open:                         dropped (known miss)
+                                          PUNT_FULL 2, PUNT_DROP, a whole punt at the
+                                          head
 ========================================= ============================================== ============ === ======================================
 
 The whole list was run again from a clean export of commit 01d5f67
@@ -776,6 +803,27 @@ cut by the run script's wall-clock limit of 3,600 s in their end checks. The
 64-byte and 1-byte runs were repeated without the limit and passed, with
 2,931 and 2,944 µs of engine time in 986 and 1,002 s. The tests need
 ``--timeout 7200`` or an idle machine.
+
+The five tests of ``tb/tb_tests_checks.sv`` and the changed ``ci_stalls``
+and ``ci_cw_error`` were run on 21 December 2026, seed 1, on the RTL of
+commit 8ec4aa9, each alone on one core shared with other jobs. The counting
+tests need a forwarding device that ignores XOFF, which the bench makes by
+forcing the device model's two XOFF views to zero for the burst. After the
+burst of ``downstream_queue_full_count`` port 1 still sends XOFF (LINK_STATUS
+00020003), because the frames whose descriptors were dropped count as
+waiting until a later decision removes them, and a device that honours XOFF
+never sends the frame that would carry it. The test therefore keeps the
+device ignoring XOFF until 40 more frames have been sent. In
+``downstream_refused_bad_crc`` the bench adds the refused frames with a bad
+CRC-32 to its count of refusals itself, because its scoreboard never holds
+frames with a bad CRC-32. ``downstream_waiting_frames`` measures the waiting
+frames of port 5 as the frames committed in the TX buffer less the header
+words taken, each counted in its own clock and sampled at every link RX
+clock edge. It measured at most 42 in each of its three rounds. Run with
+the device's reaction lengthened to 1.5 µs (``+FD_REACT_NS=1500``) it
+measured 72 and failed, though the error line of its bound was not printed,
+because the device model's own reaction check had already filled the
+bench's 40 error lines.
 
 The case file ``tests/cases/tb/planted_byte.txt`` is the same script as
 ``two_sessions.txt`` with a planted wrong expected byte. It is in no list, and
@@ -1127,17 +1175,21 @@ Row   Line                                Operator         Verdict
 ===== =================================== ================ ========================================
 7     ``core_punt_policer.sv`` 159        stuck_zero       caught by ``ci_same_session``
 8     ``counter_unit.sv`` 253             logic            caught by ``ci_reset``
-10    ``host_unit.sv`` 290                plus_minus       missed, no CI test fills the punt
-                                                           buffer (``make lint`` fails on it)
-12    ``session_table.sv`` 353            stuck_zero       missed, no CI test plants an
-                                                           uncorrectable ECC error
-13    ``core_engine.sv`` 1219             logic            missed, no CI test shows a drop lost
-                                                           when two drops meet
-14    ``link_align.sv`` 576               plus_minus       missed, CI lane skew stays below one
-                                                           word
+10    ``host_unit.sv`` 290                plus_minus       missed, PUNT_FULL is tied to zero at
+                                                           the top level, so the moved event is
+                                                           constant (``make lint`` fails on it)
+12    ``session_table.sv`` 353            stuck_zero       missed, and caught on 8ec4aa9 by
+                                                           ``ci_cw_error`` (uncorrectable entry)
+13    ``core_engine.sv`` 1219             logic            missed, and caught on 8ec4aa9 by
+                                                           ``ci_stalls`` (drops meeting)
+14    ``link_align.sv`` 576               plus_minus       missed, and caught on 8ec4aa9 by
+                                                           ``ci_cw_error`` (one-word lane skew)
 ===== =================================== ================ ========================================
 
-The four missed rows stay active, so ``make faults-top`` fails until the
-testbench catches them. Run once on their rows' copies, ``uncorrectable_error``
-failed on row 12 and ``link_lane_skew`` on row 14. The ci set caught its four active rows (2, 3, 4 and
-11) in the same runs.
+Rows 12, 13 and 14 were run again on commit 8ec4aa9 after checks for them
+were added to ``ci_stalls`` and ``ci_cw_error``, each copy with only the
+test that holds its check (``runs/faults.md``, section 6). Row 10 stays
+active and missed until the top level counts PUNT_FULL, so ``make
+faults-top`` still fails. Run once on their rows' copies at 764b66b,
+``uncorrectable_error`` failed on row 12 and ``link_lane_skew`` on row 14.
+The ci set caught its four active rows (2, 3, 4 and 11) in the same runs.

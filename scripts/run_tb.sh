@@ -72,7 +72,9 @@ all_tests="table_stages link_lane_skew fill_buckets same_session_line_rate count
   downstream_oversubscribed_tx_reset downstream_tx_reset_bursts core_reset_first_cycle
   core_reset_decisions_in_flight snap_length_change
   host_registers register_reserved_bits scanner_and_tick_rates core_reset_registers error_log_pops
-  drain_timeout link_align_retry"
+  drain_timeout link_align_retry
+  downstream_queue_full_count downstream_refused_bad_crc upstream_xoff_punt downstream_waiting_frames
+  punt_buffer_full"
 
 # One run per protocol-model counterexample
 murphi_tests=""
@@ -179,12 +181,14 @@ bench="tb/tb_pkg.sv tb/tb_phy.sv tb/tb_flash.sv tb/tb_link_fd.sv tb/tb_sram.sv t
   tb/tb_probe.sv tb/tb_reset_guard.sv tb/tb_tests.sv tb/tb_top.sv"
 
 # Included by tb_tests.sv, so they enter the build through the hash only
-bench_included="tb/tb_tests_downstream.sv tb/tb_tests_host.sv"
+bench_included="tb/tb_tests_downstream.sv tb/tb_tests_host.sv tb/tb_tests_checks.sv"
 
 # Netlist in place of the RTL, with the RTL packages that the bench imports.
 # Fabric cells and tristate buffers come from the yosys libraries in place,
 # block RAMs, multipliers and I/O cells from the project's models, which
-# yosys gives only as boxes.
+# yosys gives only as boxes. The pad buffer of the yosys library compares T
+# with high impedance, which Verilator refuses on a top-level pad, so the
+# project's own model replaces it.
 netlist_flags=""
 if [ -n "$netlist" ]; then
   case "$netlist" in
@@ -192,8 +196,17 @@ if [ -n "$netlist" ]; then
     *)  netlist=$root/$netlist ;;
   esac
   library=$(yosys-config --datdir)/ecp5
+  mkdir -p "$out"
+  python3 - "$library/common_sim.vh" "$out/common_sim_no_io.vh" <<'PY' || exit 1
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^module TRELLIS_IO\(.*?^endmodule\s*$", "", text, flags=re.S | re.M)
+if count != 1:
+    sys.exit(f"run_tb: {count} TRELLIS_IO models in {sys.argv[1]}, one expected")
+open(sys.argv[2], "w").write(text)
+PY
   rtl_sources="$(echo $rtl_sources | tr ' ' '\n' | grep '_pkg\.sv$') $netlist
-    $library/common_sim.vh $library/ccu2c_sim.vh $(yosys-config --datdir)/simcells.v"
+    $out/common_sim_no_io.vh tb/netlist/TRELLIS_IO.v $library/ccu2c_sim.vh $(yosys-config --datdir)/simcells.v"
   bench="tb/tb_pkg.sv tb/tb_phy.sv tb/tb_flash.sv tb/tb_link_fd.sv tb/tb_sram.sv tb/tb_spi_host.sv
     tb/netlist/tb_netlist_probe.sv tb/tb_tests.sv tb/tb_top.sv"
   netlist_flags="-DTB_NETLIST -DNO_INCLUDES -Wno-SPECIFYIGN -Wno-PINMISSING"

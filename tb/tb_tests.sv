@@ -917,6 +917,11 @@ class tb_env;
     snap_length = 128;
   endfunction
 
+  // Set for a run whose third skew group lags by one more lane word, four
+  // unit intervals at 600 Mb/s
+  localparam int LANE_WORD_PS = 6_667;
+  static bit lane_skew_word;
+
   // Clocks, skews and drifts of the board for this seed
   static function automatic void board_setup(bit drift);
     int skew_groups[3];
@@ -935,6 +940,7 @@ class tb_env;
     skew_groups[0] = rand_range(0, 300);
     skew_groups[1] = rand_range(450, 900);
     skew_groups[2] = rand_range(1000, 1450);
+    if (lane_skew_word) skew_groups[2] += LANE_WORD_PS;
     for (int l = 0; l < 16; l++) begin
       fd_in_skew_bits[l] = rand_range(0, 3) == 0 ? rand_range(1, 5) : 0;
       fd_out_skew_ps[l] = skew_groups[rand_range(0, 2)];
@@ -1163,6 +1169,7 @@ class tb_env;
         fd_up_xoff = 0;
       end
     join
+    drops_meet(60);
     drain(300.0);
     final_checks(1, 4);
   endtask
@@ -1973,7 +1980,11 @@ class tb_env;
     bit ok;
     int unsigned value;
     int ref_crc, ref_length, n;
+
+    // The CI form also deskews whole lane words and ends with an uncorrectable entry
+    lane_skew_word = errors == 1;
     bring_up(1);
+    lane_skew_word = 0;
     set_sessions(16);
     for (int e = 0; e < errors; e++) begin
       fd_ref_arm = 1;
@@ -1992,6 +2003,7 @@ class tb_env;
       drain(200.0);
     end
     final_checks(1, 2);
+    if (errors == 1) uncorrectable_check(0);
   endtask
 
   static function automatic bit fd_queue_busy();
@@ -2920,6 +2932,7 @@ class tb_env;
 `include "tb/tb_tests_downstream.sv"
 `include "tb/tb_tests_host.sv"
 `endif
+`include "tb/tb_tests_checks.sv"
 
   // ==========================================================================
   // Runner
@@ -2997,6 +3010,11 @@ class tb_env;
       "error_log_pops":                     test_error_log_pops();
       "drain_timeout":                      test_drain_timeout();
       "link_align_retry":                   test_link_align_retry();
+      "downstream_queue_full_count":        test_ds_queue_full_count(200);
+      "downstream_refused_bad_crc":         test_ds_refused_bad_crc(6, 3);
+      "upstream_xoff_punt":                 test_up_xoff_punt();
+      "punt_buffer_full":                   test_punt_buffer_full();
+      "downstream_waiting_frames":          test_ds_waiting_frames(3, 100);
 `endif
       default: begin
         if (name.len() > 7 && name.substr(0, 6) == "script:")

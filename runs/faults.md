@@ -69,7 +69,8 @@ the clean run of the same tree was already on record.
 
 Four of the six new RTL rows pass the six `ci_` tests. None is
 equivalent, so each stays in the table as an active row with its note, and
-`make faults-top` fails until the testbench catches it.
+`make faults-top` fails until the testbench catches it. Section 6 records
+the checks added for them since.
 
 Row 10 moves the PUNT_FULL event of port p to index 10p - 9 of the host's
 event vector. Port 0's event falls outside the vector and the others land on
@@ -138,3 +139,86 @@ constraints check, row 11 with
   faults` above ran 6 copies at once on 5 cores.
 - No row was drawn from flow/synth.sh or flow/pnr.sh, because no check short
   of synthesis or place and route reads their settings.
+
+## 6. Checks for the surviving rows
+
+Checks for rows 12, 13 and 14 were added to two tests of the CI list on
+commit 8ec4aa9, and each of the three rows was run again on its own copy.
+Row 10 cannot be caught by any testbench check at that commit, for the
+reason given below.
+
+- `ci_stalls` ends its traffic with 60 MALFORMED frames per port at 64-byte
+  line rate, against 120 downstream frames of unknown sessions per port,
+  which are dropped as FETCH_MISS. Upstream and downstream drop increments
+  then meet at the drop counters, and the end-of-test drop check compares
+  every counter of ports 0 and 2 (seed 1) with the model.
+- `ci_cw_error` places its third lane skew group one lane word (6,667 ps)
+  later, so that its lanes lead each other by up to two words. After its
+  end-of-test check it writes two bit errors into the entry of one session,
+  sends one frame of that session and checks the ECC_UNCORRECTABLE bit and
+  counter, the error log entry and the invalidated slot against the model.
+
+The rows were planted with `scripts/plant_faults.py`'s own copy and apply
+functions from the working tree. Only one or two cores, shared with other
+jobs, were free, so each copy ran only the test that holds its new check
+(`scripts/run_tb.sh --out build/tb --jobs 1 --timeout 3000 <test>`,
+seed 1) instead of the six `ci_` tests at `--jobs 6`. The runner stops a
+copy at the first error line of any test, so the verdict is the one the
+top check would give. `make faults-top` itself was not run. The verdicts
+are listed below, with the wall time from the copy to the end of the run,
+the build included.
+
+| Row | Test            | First error                                                                        | Wall time |
+|-----|-----------------|------------------------------------------------------------------------------------|----------:|
+| 12  | ci_cw_error     | `IRQ_STATUS 0000e301 without ECC_UNCORRECTABLE after a lookup of slot 00ca`        | 2,030 s   |
+| 13  | ci_stalls       | `drop counter dir 0 port 2 reason 4 reads 52, model 60`                            | 1,142 s   |
+| 14  | ci_cw_error     | `link up: register 0012 reads 000007ff, waited 1000 us for 00010000 under mask 00010000` | 1,979 s |
+
+Row 12 also failed the three checks after the first:
+
+    ERROR: ECC_UNCORRECTABLE counts 0 after one planted error
+    ERROR: error log 00000000, model kind 1 slot 00ca session 0
+    ERROR: slot 00ca after the invalidation 9da2e5f4d81f60aac56d30a440203698, model 00000000000000000000000000000000
+
+Row 13 was first run with 40 frames each way per port. It lost 2 of the
+40 MALFORMED counts of port 2 and none of port 0 (`reads 38, model 40`,
+1,499 s). The phase was then lengthened to 60 upstream and 120 downstream
+frames per port, so that the two bursts last about equally long, and the
+row lost 8 of 60 counts of port 2, again none of port 0. Row 14 was
+stopped by hand after its first error, because the link never came up.
+
+The clean tree passed both changed tests. Their engine time is listed
+below, before from the clean-checkout CI run of commit 2820405 (the same
+RTL and bench as 8ec4aa9) on an idle machine, after from the runs above on
+shared cores, where the engine ran at about 3.2 µs per second against 4.6.
+
+| Test        | Before         | After          |
+|-------------|---------------:|---------------:|
+| ci_stalls   | 1,320 µs, 305 s | 1,359 µs, 676 s |
+| ci_cw_error | 1,276 µs, 279 s | 1,471 µs, 470 s |
+
+Row 10 moves an event that is constant at this commit. The top level
+connects the host unit's `ev_punt_full` input to `'0`, so PUNT_FULL never
+counts, and the changed line only adds a second, constant driver to an
+RX_ERRORS bit, which the Verilator build resolves to the RX_ERRORS event as
+before. The test `punt_buffer_full` (whole list) opens the punt policer and
+sends four whole 1,518-byte punts on port 0 into the empty punt buffer, of
+which two fit (191 words each in 512). On the clean tree PUNT_DROP is
+raised and a whole punt is at the head, but
+
+    ERROR: port 0 PUNT_FULL 0 after 4 whole punts of 1518 bytes, 2 fit the punt buffer
+
+so the test is listed in `tests/known_misses.txt`. Once the link unit
+reports the port of each punt that it drops and the top level connects it,
+the same check can run at the end of `ci_cw_error`, where row 10 loses
+port 0's count. Until then row 10 stays active, and `make lint` catches it.
+
+Not checked:
+
+- The other five tests of the CI list were not run on the changed tree.
+  Their code did not change, except that the lane skew groups of every test
+  pass through one more line, which is idle outside `ci_cw_error`.
+- Only seed 1 was run. The drop phase catches row 13 through a few lost
+  counts, so a change in timing can hide it on one seed.
+- Row 10's check was not run on row 10's copy, because it fails on the
+  clean tree.
