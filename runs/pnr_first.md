@@ -83,4 +83,5 @@ g_port[0].port.desc_fifo.memory`, 8.25 ns with 0.72 ns of logic).
 Hold, the crossing delays against the destination periods, and seeds 1
 and 4.
 
-![placement, seed 3](pnr_first_placement.png)
+The placement picture of this run is no longer kept, and runs/pnr_fourth.md
+holds the current one.

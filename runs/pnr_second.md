@@ -139,4 +139,5 @@ purple, lilac, pink, light pink), counters (grey), host (black) and other
 and the receive logic of ports 5 to 7 near column 81 although their pins
 are on the left edge.
 
-![placement of seed 1 by unit](pnr_second_placement.png)
+The placement picture of this run is no longer kept, and runs/pnr_fourth.md
+holds the current one.
