@@ -89,7 +89,7 @@ commit.
 At 12:15 UTC every seed of both runs was still routing, so no routed clock
 figure exists yet for either commit. A dash in the table above marks a
 router time that had not been reached. At equal router time the seeds of
-commit 3e9c301 had 40 to 60% of the arcs left that those of commit 8ec4aa9
+commit 3e9c301 had 40 to 75% of the arcs left that those of commit 8ec4aa9
 had, which puts them between commits bb40f09 and 64e597b.
 
 ## Placement
