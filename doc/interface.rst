@@ -200,7 +200,8 @@ Range           Block       Contents
 Access types are RO (read only), RW (read and write), WO (write only, reads
 return zero), W1C (write one to clear), POP (read pops a FIFO, the address
 does not increment) and RC (read only, any write clears the register).
-Counters wrap at 2\ :sup:`32` unless stated otherwise.
+Counters wrap at 2\ :sup:`32` unless stated otherwise. Bits outside the fields
+listed for a register read zero and are ignored on write.
 
 4.2 Identification, Control and Status
 --------------------------------------

@@ -438,6 +438,7 @@ module core_engine
   logic                 ev_map_error;
   logic                 ev_map_repair;
   logic                 ev_duplicate;
+  logic                 ev_log_overflow;
   logic [15:0]          scan_interval;
   logic                 table_drained;
 
@@ -505,6 +506,7 @@ module core_engine
     .ev_map_error       (ev_map_error),
     .ev_map_repair      (ev_map_repair),
     .ev_duplicate       (ev_duplicate),
+    .ev_log_overflow    (ev_log_overflow),
     .cfg_scan_interval  (scan_step),
     .scan_position      (scan_position),
     .quiesce            (table_quiesce),
@@ -1494,9 +1496,25 @@ module core_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tbl_busy  <= 1'b0;
+      cmd_valid <= 1'b0;
+    end else begin
+      if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
+
+      if (reg_wr && reg_addr == ADDR_TBL_OP && !tbl_busy) begin
+        tbl_busy  <= 1'b1;
+        cmd_valid <= 1'b1;
+      end
+
+      if (cmd_done) tbl_busy <= 1'b0;
+    end
+  end
+
+  // Command registers are on the board reset, so that a command's status
+  // and results can still be read after a core reset
+  always_ff @(posedge clk or negedge board_rst_n) begin
+    if (!board_rst_n) begin
       tbl_op         <= '0;
-      tbl_busy       <= 1'b0;
-      cmd_valid      <= 1'b0;
       tbl_mac_lo     <= '0;
       tbl_mac_hi     <= '0;
       tbl_outer_vid  <= '0;
@@ -1513,16 +1531,9 @@ module core_engine
       tbl_status     <= '0;
       tbl_rloc       <= '0;
     end else begin
-      if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
-
       if (reg_wr) begin
         case (reg_addr)
-          ADDR_TBL_OP:
-            if (!tbl_busy) begin
-              tbl_op    <= reg_wdata[2:0];
-              tbl_busy  <= 1'b1;
-              cmd_valid <= 1'b1;
-            end
+          ADDR_TBL_OP:         if (!tbl_busy) tbl_op <= reg_wdata[2:0];
           ADDR_TBL_MAC_LO:     tbl_mac_lo <= reg_wdata;
           ADDR_TBL_MAC_HI:     tbl_mac_hi <= reg_wdata[15:0];
           ADDR_TBL_VIDS: begin
@@ -1548,7 +1559,6 @@ module core_engine
       // The map word is not a table output, so TBL_MAP is rebuilt from the
       // location of a successful read with its even parity.
       if (cmd_done) begin
-        tbl_busy   <= 1'b0;
         tbl_moves  <= cmd_moves;
         tbl_status <= cmd_status;
         tbl_rloc   <= cmd_rloc;
@@ -1599,8 +1609,8 @@ module core_engine
       ev_policer_done <= 1'b0;
     end else begin
       ev_policer_done <= 1'b0;
-      if (reg_wr && reg_addr == ADDR_POL_DATA0) pol_data0 <= reg_wdata;
-      if (reg_wr && reg_addr == ADDR_POL_DATA1) pol_data1 <= reg_wdata;
+      if (reg_wr && reg_addr == ADDR_POL_DATA0) pol_data0 <= {4'd0, reg_wdata[27:0]};
+      if (reg_wr && reg_addr == ADDR_POL_DATA1) pol_data1 <= {12'd0, reg_wdata[19:0]};
       if (reg_wr && reg_addr == ADDR_POL_CTRL && !pol_busy) begin
         pol_busy       <= 1'b1;
         pol_downstream <= reg_wdata[16];
@@ -1695,6 +1705,7 @@ module core_engine
       irq_events[8]  <= ev_counter_done;
       irq_events[10] <= decide_advance && punt_drop;
       irq_events[20] <= ev_access_error;
+      irq_events[23] <= ev_log_overflow;
     end
   end
 

@@ -55,8 +55,8 @@ package host_pkg;
   // counters. The port block offsets follow the register map.
   localparam int PORT_COUNTERS    = 10;
   localparam int TABLE_COUNTER_0  = 80;
-  localparam int LINK_COUNTER_0   = 84;
-  localparam int EVENT_COUNTERS   = 87;
+  localparam int LINK_COUNTER_0   = 85;
+  localparam int EVENT_COUNTERS   = 88;
   localparam int COUNTER_INDEX_W  = 7;
 
   localparam int OFFSET_RX_GOOD          = 0;
@@ -101,6 +101,9 @@ package host_pkg;
 
   // Bits of the core's irq_events that the host unit takes over
   localparam logic [31:0] CORE_IRQ_MASK = 32'h0010_05FF;
+
+  // Core event above the interrupt bits, counted only
+  localparam int CORE_LOG_OVERFLOW     = 23;
 
   // ==========================================================================
   // Helpers

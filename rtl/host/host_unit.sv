@@ -291,6 +291,7 @@ module host_unit
   end
 
   assign counter_events[TABLE_COUNTER_0 +: 4] = core_events[IRQ_REPAIR:IRQ_ECC_CORRECTED];
+  assign counter_events[TABLE_COUNTER_0 + 4]  = core_events[CORE_LOG_OVERFLOW];
   assign counter_events[LINK_COUNTER_0]       = ev_link_crc_error;
   assign counter_events[LINK_COUNTER_0 + 1]   = ev_link_cw_error;
   assign counter_events[LINK_COUNTER_0 + 2]   = ev_link_realign;
@@ -399,7 +400,7 @@ module host_unit
   assign is_core_pop      = access_address == ADDR_ERRLOG_POP || access_address == ADDR_IDLE_POP;
   assign is_port_counter  = access_address[15:7] == 9'h002 && access_address[3:0] < 4'(PORT_COUNTERS);
   assign is_other_counter = (access_address >= 16'h0201 && access_address <= 16'h0203) ||
-                            (access_address >= 16'h0260 && access_address <= 16'h0263);
+                            (access_address >= 16'h0260 && access_address <= 16'h0264);
   assign is_stage         = access_address[15:9] == 7'h02;
 
   // Ten counters per port, as port * 8 + port * 2, so no multiplier is
@@ -418,7 +419,7 @@ module host_unit
     else if (access_address[7:4] == 4'h0)
       counter_index_next = COUNTER_INDEX_W'(LINK_COUNTER_0 - 1) + COUNTER_INDEX_W'(access_address[1:0]);
     else
-      counter_index_next = COUNTER_INDEX_W'(TABLE_COUNTER_0) + COUNTER_INDEX_W'(access_address[1:0]);
+      counter_index_next = COUNTER_INDEX_W'(TABLE_COUNTER_0) + COUNTER_INDEX_W'(access_address[2:0]);
   end
 
   // ==========================================================================
@@ -801,6 +802,6 @@ module host_unit
   end
 
   logic unused_core_events;
-  assign unused_core_events = ^core_events[31:IRQ_BITS];
+  assign unused_core_events = ^core_events[31:CORE_LOG_OVERFLOW + 1];
 
 endmodule

@@ -40,6 +40,7 @@ module link_aggregator
 
   output logic [NUM_PORTS-1:0]   ev_unpaired,
   output logic                   ev_punt_dropped,
+  output logic [NUM_PORTS-1:0]   ev_punt_full,
   output logic                   idle
 );
 
@@ -826,6 +827,20 @@ module link_aggregator
     end
 
     if (refill_return) head[refill_return_port] <= refill_held;
+  end
+
+  // Full punt buffer, per port
+  // The port is decoded a cycle after the drop, from registers, to keep the
+  // decode off the reader's prepare cycle.
+  logic [PORT_W-1:0] dropped_port;
+
+  always_ff @(posedge clk) begin
+    if (read_state == READ_PREPARE) dropped_port <= current_port;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ev_punt_full <= '0;
+    else        ev_punt_full <= ev_punt_dropped ? NUM_PORTS'(1) << dropped_port : '0;
   end
 
   // Output words

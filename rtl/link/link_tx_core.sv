@@ -40,7 +40,8 @@ module link_tx_core
   output logic [LINK_W-1:0]       link_word,
   output logic                    training,
   output logic [NUM_PORTS-1:0]    ev_unpaired,
-  output logic                    ev_punt_dropped
+  output logic                    ev_punt_dropped,
+  output logic [NUM_PORTS-1:0]    ev_punt_full
 );
 
   // ==========================================================================
@@ -218,6 +219,7 @@ module link_tx_core
     .punt_free       (punt_free),
     .ev_unpaired     (ev_unpaired),
     .ev_punt_dropped (ev_punt_dropped),
+    .ev_punt_full    (ev_punt_full),
     .idle            (aggregator_idle)
   );
 

@@ -64,6 +64,7 @@ module link_unit
   output logic                    ev_cw_error,
   output logic                    ev_realign,
   output logic                    ev_punt_dropped,
+  output logic [NUM_PORTS-1:0]    ev_punt_full,
   output logic [NUM_PORTS-1:0]    ev_unpaired,
   output logic [NUM_PORTS-1:0]    ev_ds_dropped,
   output logic [NUM_PORTS-1:0]    remote_xoff
@@ -138,6 +139,7 @@ module link_unit
   logic                 tx_training;
   logic [NUM_PORTS-1:0] tx_unpaired;
   logic                 tx_punt_dropped;
+  logic [NUM_PORTS-1:0] tx_punt_full;
 
   // The transmit synchronizers take a local copy of the reset, placed among
   // them, so the domain's synchronizer drives no long net
@@ -181,7 +183,8 @@ module link_unit
     .link_word        (tx_word),
     .training         (tx_training),
     .ev_unpaired      (tx_unpaired),
-    .ev_punt_dropped  (tx_punt_dropped)
+    .ev_punt_dropped  (tx_punt_dropped),
+    .ev_punt_full     (tx_punt_full)
   );
 
   // ==========================================================================
@@ -254,6 +257,18 @@ module link_unit
       .dst_clk   (core_clk),
       .dst_rst_n (core_board_rst_n),
       .dst_pulse (ev_unpaired[p])
+    );
+  end
+
+  // Punts dropped for a full punt buffer, one crossing per port
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_punt_full
+    link_event_sync punt_full_sync (
+      .src_clk   (link_tx_sclk),
+      .src_rst_n (tx_board_rst_n),
+      .src_event (tx_punt_full[p]),
+      .dst_clk   (core_clk),
+      .dst_rst_n (core_board_rst_n),
+      .dst_pulse (ev_punt_full[p])
     );
   end
 

@@ -53,6 +53,7 @@ module session_table
   output logic                 ev_map_error,
   output logic                 ev_map_repair,
   output logic                 ev_duplicate,
+  output logic                 ev_log_overflow,
 
   input  logic [15:0]          cfg_scan_interval,
   output slot_loc_t            scan_position,
@@ -773,6 +774,7 @@ module session_table
     .ev_uncorrectable  (ev_uncorrectable),
     .ev_map_repair     (ev_map_repair),
     .ev_duplicate      (ev_duplicate),
+    .ev_log_overflow   (ev_log_overflow),
 
     .cfg_scan_interval (cfg_scan_interval),
     .scan_position     (scan_position)

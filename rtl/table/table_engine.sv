@@ -57,6 +57,7 @@ module table_engine
   output logic                       ev_uncorrectable,
   output logic                       ev_map_repair,
   output logic                       ev_duplicate,
+  output logic                       ev_log_overflow,
 
   input  logic [15:0]                cfg_scan_interval,
   output slot_loc_t                  scan_position
@@ -666,6 +667,7 @@ module table_engine
       ev_uncorrectable <= 1'b0;
       ev_map_repair    <= 1'b0;
       ev_duplicate     <= 1'b0;
+      ev_log_overflow  <= 1'b0;
       scan_loc         <= '0;
       scan_timer       <= '0;
       scan_interval    <= '0;
@@ -679,12 +681,17 @@ module table_engine
       ev_duplicate     <= 1'b0;
       work_write       <= 1'b0;
 
+      // Parity entry lost to a nearly full log
+      ev_log_overflow <= parity_error && errlog_nearly_full;
+
       if (scan_timer != 16'hFFFF) scan_timer <= scan_timer + 1'b1;
       if (cfg_scan_interval != 16'd0 && cfg_scan_interval < 16'(SCAN_MIN))
         scan_interval <= 16'(SCAN_MIN);
       else
         scan_interval <= cfg_scan_interval;
-      scan_due <= scan_interval != 16'd0 && scan_timer >= scan_interval - 1'b1;
+      // The due flag is registered, so it is raised one count early and
+      // dropped on the step, to give exactly scan_interval cycles a slot
+      scan_due <= scan_interval != 16'd0 && scan_timer >= scan_interval - 16'd2;
 
       if (granted) request_taken <= 1'b1;
       if (access_done) begin
@@ -725,6 +732,7 @@ module table_engine
             endcase
           end else if (scan_due && !quiesce) begin
             scan_timer <= '0;
+            scan_due   <= 1'b0;
             state      <= SCAN_READ;
           end
         end

@@ -560,6 +560,7 @@ module bng_top
   logic                 ev_link_cw_error;
   logic                 ev_link_realign;
   logic                 ev_punt_dropped;
+  logic [NUM_PORTS-1:0] ev_punt_full;
   logic [NUM_PORTS-1:0] ev_link_unpaired;
   logic [NUM_PORTS-1:0] ev_link_ds_dropped;
   logic [NUM_PORTS-1:0] remote_xoff;
@@ -618,6 +619,7 @@ module bng_top
     .ev_cw_error     (ev_link_cw_error),
     .ev_realign      (ev_link_realign),
     .ev_punt_dropped (ev_punt_dropped),
+    .ev_punt_full    (ev_punt_full),
     .ev_unpaired     (ev_link_unpaired),
     .ev_ds_dropped   (ev_link_ds_dropped),
     .remote_xoff     (remote_xoff)
@@ -849,7 +851,7 @@ module bng_top
     .ev_tx_dropped      (ev_tx_buffer_dropped),
     .ev_inject          (ev_inject),
     .ev_up_unpaired     (ev_link_unpaired),
-    .ev_punt_full       ('0)
+    .ev_punt_full       (ev_punt_full)
   );
 
   // ==========================================================================
