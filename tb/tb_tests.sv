@@ -1201,6 +1201,9 @@ class tb_env;
     fd_ref_active = 0;
     drain(300.0);
     final_checks(0, 4);
+
+    // Punt buffer filled by one port, counted in that port's PUNT_FULL
+    punt_full_check(3, 1518, 2);
   endtask
 
   // Every candidate bucket of a key filled, then lookups of all keys

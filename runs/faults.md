@@ -222,3 +222,22 @@ Not checked:
   counts, so a change in timing can hide it on one seed.
 - Row 10's check was not run on row 10's copy, because it fails on the
   clean tree.
+
+## 7. Row 10 with PUNT_FULL connected
+
+Commit a3de2f9 connects the link unit's per-port punt-full events to the
+host unit, and `punt_buffer_full` passes on it. `ci_errors` now ends with
+the same fill check on port 3 (four whole 1,518-byte punts, two of which
+fit), so row 10 moves a live event that a CI test reads. The row was planted
+by hand in a copy of the working tree (the `+` of line 290 made a `-`), and
+`ci_errors` alone was run on it and on the clean tree, seed 1, one run each
+on three cores that other jobs shared:
+
+| Tree  | Verdict | First error | Wall time |
+|-------|---------|-------------|----------:|
+| clean | pass    |             | 1,071 s   |
+| row 10 | fail   | `port 3 PUNT_FULL 0 after 4 whole punts of 1518 bytes, 2 fit the punt buffer` | 1,069 s |
+
+Row 10 is therefore caught by the CI list. `make faults-top` itself, which
+runs six CI tests on each row, was not run.
+

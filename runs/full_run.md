@@ -96,7 +96,33 @@ The figures of the two runs are compared below.
 The frame counts of the two runs differ with the same seed, and the cause
 was not looked into. Every frame of each run was checked. The worst latency was reached at 7,262 µs and left 0.543 µs of margin.
 
-## 5. Not checked
+## 5. Run on commit 8a2359a
+
+`make sim-full` was run from a clean export of commit 8a2359a, which holds
+the decision FIFOs in block RAM, the SRAM capture and turn-around change,
+the SPI MISO change, the link check-byte shares, the held-port punts and the
+core's count and issue queues. It started at 11:47 UTC on 21 December 2026
+beside a whole-design place and route, and it failed the 12 µs bound:
+
+| Port | Frame | Latency   | Engine time |
+|-----:|------:|----------:|------------:|
+| 6    | 1,567 | 12.912 µs | 3,171 µs    |
+| 0    | 14,377 | 12.731 µs | 6,629 µs   |
+
+No other error had been printed when the run was ended by the machine's
+shutdown, before its final summary, and its log was not kept. The frame
+counts of that run are therefore not known.
+
+Slices of 700 µs (`--plusargs +FULL_US=700`) were run on copies of the
+commit with one change at a time taken back to commit 8ec4aa9. With the
+core engine or the link aggregator of commit 8ec4aa9 the bench sent the same
+898 frames and the same frame missed by the same 12.912 µs, so neither of
+those two changes is the cause. With the SRAM change or the decision FIFO
+change taken back, the bench's traffic changed (882 and 873 frames, worst
+9.561 and 9.696 µs), because its random draws depend on the engine's
+timing, so those two comparisons decide nothing.
+
+## 6. Not checked
 
 Both runs used seed 1 only. Neither ran on a release commit, and the later
 commits (decision FIFOs in block RAM, SRAM capture and turn-around, SPI MISO,
