@@ -251,6 +251,7 @@ synchronizer. The crossings are listed below.
 22  host SPI inputs                     pins              ``core_clk``      level
 23  TX buffer frames taken, Gray count  ``rgmii_tx_clk``  ``link_rx_sclk``  level, per bit
 24  port TX reset hold                  ``rgmii_tx_clk``  ``link_rx_sclk``  level
+25  descriptor queue drops, Gray count  ``core_clk``      ``rgmii_tx_clk``  level, per bit
 ==  ==================================  ================  ================  ================
 
 The FIFO pointer paths are bounded by the smaller of the two periods, so that

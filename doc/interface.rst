@@ -315,11 +315,12 @@ Offset  Name                Counts
 2       RX_LENGTH_ERRORS    received frames shorter than 64 or longer than 1,526 bytes
 3       RX_OVERFLOW         received frames dropped because the RX buffer was full
 4       TX_FRAMES           frames sent from the TX buffer
-5       TX_UNPAIRED         downstream frames dropped without a decision
+5       TX_UNPAIRED         downstream frames dropped without a decision, except the
+                            frames whose descriptors a full descriptor queue dropped
 6       TX_BUFFER_DROPS     downstream frames refused by the TX buffer (2,560 bytes of
-                            fill or port TX reset, each frame once and with no
-                            descriptor) or by a full descriptor crossing, and
-                            descriptors dropped by a full descriptor queue
+                            fill or port TX reset, with no descriptor), dropped for a
+                            full descriptor crossing, or whose descriptors a full
+                            descriptor queue dropped, each frame once
 7       TX_INJECTED         injected frames sent
 8       UP_UNPAIRED         upstream frames dropped without a decision
 9       PUNT_FULL           punts dropped because the punt buffer was full
@@ -803,8 +804,11 @@ upstream descriptor FIFO    port RX, core          full: the arriving frame is d
 downstream descriptor FIFO  link RX, core          full: the arriving frame is dropped (TX_BUFFER_DROPS of
                                                    its port); happens only during a core reset and its drain
 downstream descriptor queue link RX crossing, core full: the descriptor is dropped (TX_BUFFER_DROPS of its
-(64 entries per port)                              port) and its frame later counts in TX_UNPAIRED; XOFF
-                                                   at 8 waiting frames prevents this in operation
+(64 entries per port)                              port), and the re-wrap later discards its frame with no
+                                                   further count, after the port's next descriptor or a
+                                                   marker that the queue writes once fewer than 32 entries
+                                                   are used; XOFF at 8 waiting frames prevents this in
+                                                   operation
 upstream decision FIFO      core, aggregator       full: the core stalls its upstream pipeline input
 downstream decision FIFOs   core, re-wrap          never full; the queue passes a port's descriptor
                                                    only while its FIFO has room for the decision

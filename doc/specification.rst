@@ -99,9 +99,12 @@ checks is counted as failed only, whether the FIFO has room or not.
 The downstream descriptor queue in the core clock takes one descriptor per
 core cycle from that FIFO and appends it to the 64-entry queue of its port.
 A descriptor that finds its port's queue full is dropped and counted in
-TX_BUFFER_DROPS of that port. The queue passes a port's head descriptor to
-the core only while that port has credit, which means that its decision FIFO
-is certain to have room for the decision (section 14.5). The ports with a
+TX_BUFFER_DROPS of that port. Its frame is already in the TX buffer, and the
+re-wrap discards it there without counting it again (section 14.5), so a
+frame lost to a full queue is also counted exactly once. The queue passes a
+port's head descriptor to the core only while that port has credit, which
+means that its decision FIFO is certain to have room for the decision
+(section 14.5). The ports with a
 waiting descriptor and credit are served round robin, so the core's
 downstream decision output never waits for a port, and a port whose TX side
 is slow or in reset holds back only its own descriptors.
@@ -1304,9 +1307,36 @@ the payload length. The port is given by the address, and a marker is stored
 with payload length 0, which no frame has (section 2.2).
 
 A device that ignores XOFF can overflow a queue. A descriptor that finds its
-queue full is dropped and counted in TX_BUFFER_DROPS of its port, and its
-frame is dropped as unpaired (TX_UNPAIRED) when a later decision or a marker
-of the port reaches the re-wrap.
+queue full is dropped and counted in TX_BUFFER_DROPS of its port. Its frame
+stays in the TX buffer and counts as waiting until the re-wrap discards it
+as unpaired, which happens when a newer decision or a marker of the port
+reaches the re-wrap (section 15.4). If no later frame of the port followed,
+the frame would keep the fill and the waiting count up, XOFF would stay set,
+and a device that honours XOFF would never send the frame that removes it.
+The queue therefore keeps the number of each port's newest dropped
+descriptor. A later descriptor of the port cancels it. Otherwise the queue
+writes a marker with that number once fewer than 32 of the port's entries
+are used, in a cycle without an arrival. The marker passes the core like
+any other and removes the frames. Because it waits for half of the queue,
+the entries freed while the device goes on sending are left to the device's
+frames, and at most one such marker is in a queue at a time.
+
+The frame is counted in TX_BUFFER_DROPS only. The port unit counts the
+port's dropped descriptors in the core clock in an 8-bit count, which only
+the board reset clears, and the count crosses into the rgmii_tx clock in
+Gray code. A dropped marker has no frame and is not counted. The re-wrap
+keeps its own count of the unpaired frames that it has discarded against
+it. While the two counts differ, an unpaired frame is discarded without a
+TX_UNPAIRED event and the re-wrap's count steps, otherwise it counts in
+TX_UNPAIRED. The Gray count changes three core cycles after the drop, and
+the decision or marker that removes the frame is written into the queue in
+a later cycle and leaves the queue at least six cycles after its write,
+before it passes the core and the decision FIFO. The re-wrap therefore sees
+the count before it can discard the frame. TX_UNPAIRED counts exactly the
+unpaired frames less the dropped descriptors, which are the frames whose
+descriptors a core reset lost, although which unpaired frame is charged to
+which counter is free. The difference of the two counts is at most the
+number of frames in the TX buffer, so 8 bits are enough.
 
 The queue takes one descriptor per core cycle, 93.75 M/s, while the link
 delivers at most 50 M/s, one per 1.875 core cycles. The 16-entry crossing
@@ -1340,7 +1370,16 @@ limit a port that can send.
 
 The sequence compare of section 15.4 works in a window of 128. With a device
 that honours XOFF, at most 59 frames of a port wait, so the head frame and
-the head decision of a re-wrap never differ by 128 or more. A core reset
+the head decision of a re-wrap never differ by 128 or more. With a device
+that ignores XOFF, the frames from the head frame up to the head decision
+are frames of dropped descriptors, unless a core reset has also lost
+descriptors. When the last of them was dropped, its queue held 64 older
+entries. At most three of them were markers (two after a core reset and one
+of the kind above), so the frames of at least 61 older descriptors were
+waiting as well. The TX buffer
+accepts a frame at a fill of at most 322 words and holds at most 162 frames
+of two words, so at most 101 frames lie between the head frame and the head
+decision, within the window. A core reset
 loses the downstream descriptors in the queue and in flight, at most
 64 + 30 = 94 of one port even with its queue full, and upstream the core
 holds at most 64 descriptors. A core reset therefore loses fewer than 128 of
@@ -1510,6 +1549,11 @@ older than b if (b - a) mod 256 lies in 1 to 127. It applies the rules below.
 - A head decision older than the head frame has no frame and is discarded.
 - A marker drops every unpaired frame whose number is not newer than the
   marker's, and is then discarded.
+
+Downstream, the descriptor queue also sends a marker for a port after it has
+dropped the port's descriptors, and as many unpaired frames as it has
+dropped descriptors are discarded without a TX_UNPAIRED event, because their
+frames are counted in TX_BUFFER_DROPS (section 14.5).
 
 Without the marker a frame whose descriptor was lost in a core reset would
 wait for a later decision of its port. If its TX buffer is above the XOFF

@@ -765,11 +765,16 @@ link_align_retry                          one lane without an eye (noise from th
                                           never aligned while the lane has no eye,
                                           link up within 1 ms of the lane becoming
                                           clean, LINK_REALIGNS 0, traffic both ways
-downstream_queue_full_count               port 1 sent 200 frames of a 1-byte payload     2.2, 14.5,   no  fail: 100 frames lost (66 to the full
-                                          back to back by a device that ignores XOFF:    interface        queue, 34 refused), TX_BUFFER_DROPS
-                                          descriptor queue full, every lost frame        4.4              84, TX_UNPAIRED 66 (known miss)
-                                          counted once, in TX_BUFFER_DROPS, none in
+downstream_queue_full_count               port 1 sent 200 frames of a 1-byte payload     2.2, 14.5,   no  pass (rerun, runs/queue_full_count.md):
+                                          back to back by a device that ignores XOFF:    interface        100 frames lost (66 to the full queue,
+                                          descriptor queue full, every lost frame        4.4              34 refused), TX_BUFFER_DROPS 100,
+                                          counted once, in TX_BUFFER_DROPS, none in                       TX_UNPAIRED 0
                                           TX_UNPAIRED
+downstream_queue_full_release             the burst of downstream_queue_full_count,      14.5, 15.4   no  pass (runs/queue_full_count.md): 66
+                                          then a device that honours XOFF: port 1's                       descriptors dropped, XOFF clear after
+                                          XOFF clear once the port settles, 20 later                      the burst, 20 later frames sent
+                                          frames sent, every lost frame counted once in
+                                          TX_BUFFER_DROPS, none in TX_UNPAIRED
 downstream_refused_bad_crc                port 6 in TX reset sent six good and three     2.2, 15.3    no  pass
                                           bad-CRC frames by a device that ignores XOFF:
                                           TX_BUFFER_DROPS 9, LINK_CRC_ERRORS 3,
@@ -808,12 +813,18 @@ The five tests of ``tb/tb_tests_checks.sv`` and the changed ``ci_stalls``
 and ``ci_cw_error`` were run on 21 December 2026, seed 1, on the RTL of
 commit 8ec4aa9, each alone on one core shared with other jobs. The counting
 tests need a forwarding device that ignores XOFF, which the bench makes by
-forcing the device model's two XOFF views to zero for the burst. After the
-burst of ``downstream_queue_full_count`` port 1 still sends XOFF (LINK_STATUS
-00020003), because the frames whose descriptors were dropped count as
-waiting until a later decision removes them, and a device that honours XOFF
-never sends the frame that would carry it. The test therefore keeps the
-device ignoring XOFF until 40 more frames have been sent. In
+forcing the device model's two XOFF views to zero for the burst. On that
+commit, after the burst of ``downstream_queue_full_count`` port 1 still sent
+XOFF (LINK_STATUS 00020003), because the frames whose descriptors were
+dropped counted as waiting until a later decision removed them, and a
+device that honours XOFF never sends the frame that would carry it. The
+test therefore keeps the device ignoring XOFF until 40 more frames have been
+sent. The marker that the queue now writes after its drops (specification,
+section 14.5) removes those frames without a later frame, and
+``downstream_queue_full_release`` checks this with a device that honours
+XOFF after the burst. Both tests, ``downstream_waiting_frames``,
+``downstream_refused_bad_crc`` and the CI list were run again for that
+change (runs/queue_full_count.md). In
 ``downstream_refused_bad_crc`` the bench adds the refused frames with a bad
 CRC-32 to its count of refusals itself, because its scoreboard never holds
 frames with a bad CRC-32. ``downstream_waiting_frames`` measures the waiting

@@ -73,7 +73,8 @@ all_tests="table_stages link_lane_skew fill_buckets same_session_line_rate count
   core_reset_decisions_in_flight snap_length_change
   host_registers register_reserved_bits scanner_and_tick_rates core_reset_registers error_log_pops
   drain_timeout link_align_retry
-  downstream_queue_full_count downstream_refused_bad_crc upstream_xoff_punt downstream_waiting_frames
+  downstream_queue_full_count downstream_queue_full_release downstream_refused_bad_crc upstream_xoff_punt
+  downstream_waiting_frames
   punt_buffer_full"
 
 # One run per protocol-model counterexample

@@ -3014,6 +3014,7 @@ class tb_env;
       "drain_timeout":                      test_drain_timeout();
       "link_align_retry":                   test_link_align_retry();
       "downstream_queue_full_count":        test_ds_queue_full_count(200);
+      "downstream_queue_full_release":      test_ds_queue_full_release(200, 20);
       "downstream_refused_bad_crc":         test_ds_refused_bad_crc(6, 3);
       "upstream_xoff_punt":                 test_up_xoff_punt();
       "punt_buffer_full":                   test_punt_buffer_full();

@@ -287,6 +287,51 @@
                      QUEUE_PORT, unpaired));
   endtask
 
+  // The frames whose descriptors the full queue dropped must leave the TX
+  // buffer with no later frame of the port, so its XOFF falls after the
+  // burst and a device that honours XOFF goes on sending to the port
+  // (specification, section 14.5).
+  static task automatic test_ds_queue_full_release(int flood_frames, int later_frames);
+    int unsigned value;
+
+    bring_up(1);
+    set_sessions(16);
+    for (int p = 0; p < PORTS; p++) pattern_index[p] = 0;
+    ds_overflow_ok[QUEUE_PORT] = 1;
+    ds_loss_ok[QUEUE_PORT] = 1;
+
+    queue_watch = 1;
+    fork
+      watch_queue_drops();
+    join_none
+
+    device_ignores_xoff(1);
+    for (int i = 0; i < flood_frames && !link_dead; i++) fd_send(pattern_frame(QUEUE_PORT, 1, 1));
+    device_idle(QUEUE_PORT);
+    device_ignores_xoff(0);
+    port_settle(QUEUE_PORT, 400.0);
+    queue_watch = 0;
+    ds_loss_ok[QUEUE_PORT] = 0;
+
+    rd(R_LINK_STATUS, value);
+    note($sformatf("port %0d settled after %0d descriptors dropped by the full queue, LINK_STATUS %08h",
+                   QUEUE_PORT, queue_drops, value));
+    if (queue_drops == 0)
+      fail($sformatf("port %0d descriptor queue dropped nothing, the case did not happen", QUEUE_PORT));
+    if (value[16 + QUEUE_PORT])
+      fail($sformatf("port %0d still sends XOFF after its burst, LINK_STATUS %08h", QUEUE_PORT, value));
+
+    // Sent by a device that honours XOFF, so none of them may be lost. With
+    // XOFF still set the device would take none of them and fd_send would
+    // wait forever, so they are sent only once XOFF is clear.
+    if (!value[16 + QUEUE_PORT])
+      for (int i = 0; i < later_frames && !link_dead; i++) fd_send(pattern_frame(QUEUE_PORT, 40, 1));
+    drain(300.0);
+    ds_overflowed[QUEUE_PORT] = ds_lost[QUEUE_PORT];
+    final_checks(1, 4);
+    unpaired_check();
+  endtask
+
   // ==========================================================================
   // Refused frame with a bad CRC
   // ==========================================================================

@@ -73,6 +73,8 @@ module core_ds_queue
   logic                 arrive_valid;
   logic [PORT_W-1:0]    arrive_port;
   logic [WORD_W-1:0]    arrive_word;
+  logic [SEQ_W-1:0]     arrive_seq;
+  logic                 arrive_marker;
 
   assign in_ready = enabled && !quiesce_seen;
 
@@ -87,6 +89,9 @@ module core_ds_queue
                     in_desc.marker ? LEN_W'(0) : in_desc.payload_length};
   end
 
+  assign arrive_seq    = arrive_word[WORD_W-1 -: SEQ_W];
+  assign arrive_marker = arrive_word[LEN_W-1:0] == '0;
+
   // ==========================================================================
   // Per-port state
   // ==========================================================================
@@ -98,19 +103,24 @@ module core_ds_queue
   logic [NUM_PORTS-1:0]    ready_flag;
   logic [NUM_PORTS-1:0]    served_last;
   logic [NUM_PORTS-1:0]    write_port;
+  logic [NUM_PORTS-1:0]    release_port;
   logic [NUM_PORTS-1:0]    issue_port;
   logic [NUM_PORTS-1:0]    handshake;
   logic [NUM_PORTS-1:0]    handshake_last;
   logic [COUNT_W-1:0]      fifo_count [NUM_PORTS];
   logic                    arrive_full;
   logic                    write;
+  logic [NUM_PORTS-1:0]    drop_port;
 
   assign handshake   = dec_valid & dec_ready;
   assign arrive_full = count[arrive_port][QUEUE_ADDR_W];
   assign write       = arrive_valid && !arrive_full;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) write_port[p] = write && arrive_port == PORT_W'(p);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_port[p] = write && arrive_port == PORT_W'(p);
+      drop_port[p]  = arrive_valid && arrive_full && arrive_port == PORT_W'(p);
+    end
   end
 
   // The flags are registered from this cycle's counts, so they lag one
@@ -139,16 +149,61 @@ module core_ds_queue
       handshake_last <= handshake;
       for (int p = 0; p < NUM_PORTS; p++) begin
         fifo_count[p] <= dec_count[p*COUNT_W +: COUNT_W];
-        count[p]      <= count[p] + (QUEUE_ADDR_W+1)'(write_port[p]) - (QUEUE_ADDR_W+1)'(issue_port[p]);
+        count[p]      <= count[p] + (QUEUE_ADDR_W+1)'(write_port[p] || release_port[p])
+                                      - (QUEUE_ADDR_W+1)'(issue_port[p]);
         in_flight[p]  <= in_flight[p] + COUNT_W'(issue_port[p]) - COUNT_W'(handshake_last[p]);
-        if (write_port[p]) tail[p] <= tail[p] + 1'b1;
+        if (write_port[p] || release_port[p]) tail[p] <= tail[p] + 1'b1;
         if (issue_port[p]) head[p] <= head[p] + 1'b1;
         ready_flag[p] <= count[p] != '0 &&
                          (COUNT_W+1)'(in_flight[p]) + (COUNT_W+1)'(fifo_count[p])
                          < (COUNT_W+1)'(CREDITS);
-        ev_dropped[p] <= arrive_valid && arrive_full && arrive_port == PORT_W'(p);
+        ev_dropped[p] <= drop_port[p] && !arrive_marker;
       end
       served_last <= issue_port;
+    end
+  end
+
+  // ==========================================================================
+  // Release markers
+  // ==========================================================================
+
+  // A port whose newest descriptor was dropped gets a marker with that
+  // descriptor's number once fewer than half of its queue is used. The
+  // marker removes the frames left without a descriptor even when no later
+  // frame of the port comes, so their bytes leave the TX buffer and XOFF
+  // can fall. A later descriptor of the port removes them as well and
+  // cancels the marker. The wait for half keeps the entries freed during a
+  // flood for the device's frames, and it leaves at most one such marker
+  // in a queue. Markers use the RAM write port only in cycles without an
+  // arrival.
+  logic [NUM_PORTS-1:0] release_due;
+  logic [SEQ_W-1:0]     release_seq [NUM_PORTS];
+  logic [NUM_PORTS-1:0] release_ready;
+  logic                 release_write;
+  logic [PORT_W-1:0]    release_pick;
+
+  always_comb begin
+    release_pick = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      release_ready[p] = release_due[p] && count[p] < (QUEUE_ADDR_W+1)'(1 << (QUEUE_ADDR_W - 1));
+    for (int p = NUM_PORTS - 1; p >= 0; p--) if (release_ready[p]) release_pick = PORT_W'(p);
+    release_write = |release_ready && !arrive_valid && enabled && !quiesce_seen;
+    for (int p = 0; p < NUM_PORTS; p++) release_port[p] = release_write && release_pick == PORT_W'(p);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_due <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) release_seq[p] <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (write_port[p] || release_port[p]) begin
+          release_due[p] <= 1'b0;
+        end else if (drop_port[p]) begin
+          release_due[p] <= 1'b1;
+          release_seq[p] <= arrive_seq;
+        end
+      end
     end
   end
 
@@ -216,9 +271,14 @@ module core_ds_queue
   logic [RAM_ADDR_W-1:0] read_address_q;
 
   always_ff @(posedge clk) begin
-    ram_write         <= write;
-    ram_write_address <= {arrive_port, tail[arrive_port]};
-    ram_write_data    <= arrive_word;
+    ram_write <= write || release_write;
+    if (release_write) begin
+      ram_write_address <= {release_pick, tail[release_pick]};
+      ram_write_data    <= {release_seq[release_pick], (WORD_W-SEQ_W)'(0)};
+    end else begin
+      ram_write_address <= {arrive_port, tail[arrive_port]};
+      ram_write_data    <= arrive_word;
+    end
     read_valid        <= issue;
     read_port         <= pick_port;
     read_address_q    <= read_address;

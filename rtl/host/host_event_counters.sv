@@ -5,7 +5,7 @@
 module host_event_counters #(
   parameter int COUNTERS  = 87,
   parameter int INDEX_W   = 7,
-  parameter int PENDING_W = 4
+  parameter int PENDING_W = 6
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -25,8 +25,10 @@ module host_event_counters #(
   // clear waits for the visit of its counter and takes the value written
   // back then, which includes every event up to that cycle.
   //
-  // PENDING_W = 4 holds the events of one 44-cycle pass at the fastest
-  // event spacing of the port and link event synchronizers (five cycles).
+  // PENDING_W = 6 holds an event in every cycle of one 44-cycle pass, so no
+  // burst saturates it. The merged TX_BUFFER_DROPS events of a port come
+  // about every other cycle while a full descriptor queue drops at the
+  // link's frame rate.
 
   localparam int WORDS  = (COUNTERS + 1) / 2;
   localparam int WORD_W = $clog2(WORDS);

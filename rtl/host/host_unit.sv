@@ -299,7 +299,7 @@ module host_unit
   host_event_counters #(
     .COUNTERS  (EVENT_COUNTERS),
     .INDEX_W   (COUNTER_INDEX_W),
-    .PENDING_W (4)
+    .PENDING_W (6)
   ) counters (
     .clk          (clk),
     .rst_n        (rst_n),

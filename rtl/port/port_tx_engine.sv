@@ -29,6 +29,7 @@ module port_tx_engine
   input  logic        decision_valid,
   input  logic [97:0] decision_word,
   output logic        decision_pop,
+  input  logic [7:0]  queue_drops_gray,
 
   // Configuration held in the core clock domain
   input  logic        config_pulse,
@@ -176,6 +177,34 @@ module port_tx_engine
   assign start_skip       = can_start && !inject_valid && pair_ready && pair_skip;
   assign skip_unpaired    = can_start && !inject_valid && pair_ready && pair_unpaired;
   assign discard_decision = can_start && !inject_valid && pair_ready && pair_discard;
+
+  // ==========================================================================
+  // Frames of descriptors dropped by the queue
+  // ==========================================================================
+
+  // Such a frame is already counted in TX_BUFFER_DROPS, so as many unpaired
+  // frames as the queue has dropped descriptors of this port are discarded
+  // without a TX_UNPAIRED event. Which unpaired frame is charged to which
+  // counter does not matter, only the two totals do.
+  logic [7:0] discarded;
+  logic [7:0] discarded_gray;
+  logic [7:0] discarded_next;
+  logic       drop_credit;
+  logic       discard_quietly;
+
+  assign drop_credit     = queue_drops_gray != discarded_gray;
+  assign discard_quietly = state == ENGINE_ACT && action_unpaired && drop_credit;
+  assign discarded_next  = discarded + 1'b1;
+
+  always_ff @(posedge clk or negedge board_rst_n) begin
+    if (!board_rst_n) begin
+      discarded      <= '0;
+      discarded_gray <= '0;
+    end else if (discard_quietly) begin
+      discarded      <= discarded_next;
+      discarded_gray <= discarded_next ^ (discarded_next >> 1);
+    end
+  end
 
   // ==========================================================================
   // Header
@@ -344,7 +373,7 @@ module port_tx_engine
       pop_decision    <= 1'b0;
     end else begin
       ev_frame     <= state == ENGINE_ACT && action_rewrap;
-      ev_unpaired  <= state == ENGINE_ACT && action_unpaired;
+      ev_unpaired  <= state == ENGINE_ACT && action_unpaired && !drop_credit;
       ev_inject    <= state == ENGINE_ACT && action_inject;
       pop_buffer   <= payload_load;
       pop_inject   <= inject_load;

@@ -45,6 +45,7 @@ module port_unit
   input  ds_decision_t ds_dec,
   output logic         ds_dec_ready,
   output logic [5:0]   ds_dec_count,
+  input  logic         queue_drop,
   input  logic         inj_valid,
   input  logic [31:0]  inj_data,
   input  logic         inj_last,
@@ -465,6 +466,29 @@ module port_unit
     else                   ds_dec_ready <= core_enabled && decision_write_count < (FIFO_ADDR_W+1)'((1 << FIFO_ADDR_W) - 1);
   end
 
+  // Descriptors of the port dropped by the full descriptor queue, crossed
+  // as a Gray count. The queue drops at most one a cycle.
+  logic [7:0] queue_drops;
+  logic [7:0] queue_drops_gray;
+  logic [7:0] queue_drops_tx;
+
+  always_ff @(posedge core_clk or negedge core_board_rst_n) begin
+    if (!core_board_rst_n) begin
+      queue_drops      <= '0;
+      queue_drops_gray <= '0;
+    end else begin
+      if (queue_drop) queue_drops <= queue_drops + 1'b1;
+      queue_drops_gray <= queue_drops ^ (queue_drops >> 1);
+    end
+  end
+
+  cdc_sync #(.WIDTH(8)) queue_drop_crossing (
+    .clk   (rgmii_tx_clk),
+    .rst_n (tx_board_rst_n),
+    .d     (queue_drops_gray),
+    .q     (queue_drops_tx)
+  );
+
   // The held copy is loaded on the strobe and the crossing starts one cycle
   // later, after the copy has settled.
   logic [47:0] held_gateway_mac;
@@ -586,6 +610,7 @@ module port_unit
     .decision_valid      (decision_valid),
     .decision_word       (decision_word),
     .decision_pop        (decision_pop),
+    .queue_drops_gray    (queue_drops_tx),
     .config_pulse        (config_pulse_tx),
     .held_gateway_mac    (held_gateway_mac),
     .held_outer_tpid     (held_outer_tpid),

@@ -448,6 +448,7 @@ module bng_top
   logic [NUM_PORTS-1:0]           ev_tx_frame;
   logic [NUM_PORTS-1:0]           ev_tx_unpaired;
   logic [NUM_PORTS-1:0]           ev_tx_dropped;
+  logic [NUM_PORTS-1:0]           ev_queue_dropped;
   logic [NUM_PORTS-1:0]           ev_inject;
 
   logic [NUM_PORTS-1:0]           rxb_valid;
@@ -501,6 +502,7 @@ module bng_top
       .ds_dec             (ds_dec),
       .ds_dec_ready       (ds_dec_ready[p]),
       .ds_dec_count       (ds_dec_count[6*p +: 6]),
+      .queue_drop         (ev_queue_dropped[p]),
       .inj_valid          (inj_valid[p]),
       .inj_data           (inj_data),
       .inj_last           (inj_last),
@@ -642,7 +644,6 @@ module bng_top
   logic                 queue_desc_valid;
   ds_desc_t             queue_desc;
   logic                 queue_desc_ready;
-  logic [NUM_PORTS-1:0] ev_queue_dropped;
 
   core_ds_queue ds_queue (
     .clk         (core_clk),

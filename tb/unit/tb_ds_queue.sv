@@ -244,13 +244,17 @@ module tb_ds_queue;
 
   int max_latency [PORTS];
   int skipped     [PORTS];
+  int released    [PORTS];
   bit found;
   int left;
   int quiet;
   int missing;
 
   // A dropped descriptor leaves a gap in its port's list, so each decision
-  // is searched forward and the entries passed over are counted as drops
+  // is searched forward and the entries passed over are counted as drops.
+  // A marker that matches a dropped descriptor's number, but not its word,
+  // is the queue's own release marker for it. A dropped marker has no frame
+  // and is not counted.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int p = 0; p < PORTS; p++) begin
@@ -266,7 +270,11 @@ module tb_ds_queue;
             if (p != SLOW_PORT && cycle - offered_at[p][0] > LATENCY_CAP)
               fail($sformatf("port %0d descriptor waited %0d cycles", p, cycle - offered_at[p][0]));
             if (cycle - offered_at[p][0] > max_latency[p]) max_latency[p] = int'(cycle - offered_at[p][0]);
-          end else begin
+          end else if (held_desc.marker && expect_seq[p][0] == held_desc.seq) begin
+            found = 1;
+            released[p]++;
+            skipped[p]++;
+          end else if (expect_word[p][0][LEN_W-1:0] != '0) begin
             skipped[p]++;
           end
           void'(expect_seq[p].pop_front());
@@ -314,6 +322,7 @@ module tb_ds_queue;
       next_seq[p]      = '0;
       max_latency[p]   = 0;
       skipped[p]       = 0;
+      released[p]      = 0;
       drain_gap[p]     = (p == SLOW_PORT) ? 60 : 3;
     end
 
@@ -344,8 +353,11 @@ module tb_ds_queue;
 
     for (int p = 0; p < PORTS; p++) begin
       missing = skipped[p] + expect_seq[p].size();
-      $display("port %0d sent %0d delivered %0d dropped %0d max wait %0d cycles",
-               p, sent_count[p], taken_count[p], dropped_count[p], max_latency[p]);
+      $display("port %0d sent %0d delivered %0d dropped %0d released %0d max wait %0d cycles",
+               p, sent_count[p], taken_count[p], dropped_count[p], released[p], max_latency[p]);
+      if (expect_seq[p].size() != 0)
+        fail($sformatf("port %0d ends with %0d descriptors neither delivered nor released",
+                       p, expect_seq[p].size()));
       if (missing != dropped_count[p])
         fail($sformatf("port %0d lost %0d descriptors, counted %0d drops", p, missing, dropped_count[p]));
       if (p != SLOW_PORT && dropped_count[p] != 0)

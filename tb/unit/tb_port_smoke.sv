@@ -20,7 +20,7 @@ module tb_port;
   logic rx_clk;
   logic rx_quiesce = 0, tx_quiesce = 0, rx_drained, tx_drained;
   logic up_desc_valid, up_desc_ready = 0; up_desc_t up_desc;
-  logic ds_dec_valid = 0, ds_dec_ready; ds_decision_t ds_dec = '0;
+  logic ds_dec_valid = 0, ds_dec_ready, queue_drop = 0; ds_decision_t ds_dec = '0;
   logic inj_valid = 0, inj_last = 0, inj_ready; logic [31:0] inj_data = 0; logic [1:0] inj_bytes = 0;
   logic marker_req = 0, cfg_strobe = 0; logic [47:0] cfg_mac = 0; logic [15:0] cfg_tpid = 0;
   logic ev_rx_good, ev_rx_fcs_error, ev_rx_length_error, ev_rx_overflow, ev_tx_frame, ev_tx_unpaired, ev_tx_dropped, ev_inject;
@@ -32,7 +32,7 @@ module tb_port;
     .rx_clk(rx_clk), .rgmii_tx_clk(tx_clk), .core_clk(core_clk), .link_tx_sclk(ltx), .link_rx_sclk(lrx),
     .board_arst_n, .rx_arst_n, .tx_arst_n, .core_arst_n, .link_tx_arst_n(ltx_arst_n), .link_rx_arst_n(lrx_arst_n),
     .rx_quiesce, .rx_drained, .tx_quiesce, .tx_drained,
-    .up_desc_valid, .up_desc, .up_desc_ready, .ds_dec_valid, .ds_dec, .ds_dec_ready,
+    .up_desc_valid, .up_desc, .up_desc_ready, .ds_dec_valid, .ds_dec, .ds_dec_ready, .queue_drop,
     .inj_valid, .inj_data, .inj_last, .inj_bytes, .inj_ready, .marker_req,
     .cfg_gateway_mac(cfg_mac), .cfg_outer_tpid(cfg_tpid), .cfg_strobe,
     .ev_rx_good, .ev_rx_fcs_error, .ev_rx_length_error, .ev_rx_overflow, .ev_tx_frame, .ev_tx_unpaired, .ev_tx_dropped, .ev_inject,
