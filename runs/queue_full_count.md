@@ -55,12 +55,12 @@ new rules.
 ## 3. Results
 
 All runs below used seed 1 on the working tree of commit a3de2f9 with this
-change, on two cores shared with other jobs. `downstream_queue_full_release`
+change, whose RTL is that of commit 27570e3, on two cores shared with other jobs. `downstream_queue_full_release`
 was run last, after a change to its own code. The other bench runs used a
 build whose bench differed only in that test. The figures of the failing
 test before and after the change are listed below.
 
-| Figure                                      | a3de2f9    | with the change |
+| Figure                                      | a3de2f9    | 27570e3         |
 |---------------------------------------------|-----------:|----------------:|
 | frames lost                                 | 100        | 100             |
 | descriptors dropped by the full queue       | 66         | 66              |
