@@ -75,7 +75,7 @@ def cell_model(name, cell):
         model["comb"].append((["A"], ["Z"]))
         model["control"] += ["LOADN", "MOVE", "DIRECTION"]
         model["source"].append(("CFLAG", "flag"))
-    elif kind == "BB":
+    elif kind in ("BB", "TRELLIS_IO"):
         model["source"].append(("O", "pin"))
     elif kind == "TRELLIS_DPR16X4":
         model["seq"].append(("WCK", ["DI", "WAD", "WRE"], []))
@@ -240,8 +240,9 @@ class Netlist:
         trimmed = re.sub(r"(\.\d+)+$", "", trimmed)
         return trimmed.rsplit(".", 1)[0] if "." in trimmed else self.top
 
+    # The memory of a library FIFO sits in a generate block of its instance
     def ram_instance(self, name):
-        return re.sub(r"\.[^.]+(\.\d+)+$", "", name)
+        return re.sub(r"\.g_[a-z_]+$", "", re.sub(r"\.[^.]+(\.\d+)+$", "", name))
 
 
 # ============================================================================
@@ -287,7 +288,7 @@ class Cones:
             label = name
             if role == "pin":
                 pad = cell["connections"].get("B", [None])[0]
-                label = netlist.driver.get(pad, (None, name))[1]
+                label = netlist.pad_bits.get(pad) or netlist.driver.get(pad, (None, name))[1]
             sources.append((role, role, label))
         elif role == "comb":
             for input_pin in detail:

@@ -61,7 +61,7 @@ The following are met.
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
 | CI on a clean checkout, empty HOME | passes in 16 min 2 s, planted faults 4 of 4 caught | `.ci/run`, commit 2820405 |
 | One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte), commit 6891a94 |
-| Netlist smoke test | passes on the synthesized netlist, fails on a planted byte | runs/netlist_smoke.md, commit 01d5f67 |
+| Netlist smoke test | passes on the synthesized netlist, fails on a planted byte | runs/netlist_smoke.md, commit 100be25 |
 | Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863, and the CI list at a3de2f9 |
 | Planted faults in CI | 4 of 4 rows caught (port unit and constraints) | `make faults`, runs/faults.md |
 | Planted faults of the whole RTL, each by its own run | rows 7, 8 and 10 to 14 caught by CI tests, rows 5, 6 and 9 equivalent | runs/faults.md sections 2, 6 and 7; `make faults-top` not run |

@@ -104,3 +104,24 @@ was caught first, and the run then passed with the same traffic.
 
     SUMMARY test=netlist_smoke seed=1 result=PASS errors=0 sim_us=1683
       up_sent=32 up_on_link=32 ds_sent=32 punts_read=0 latency_max_ns=1476
+
+## Rerun at commit 100be25
+
+`scripts/run_netlist_smoke.sh` was run again on the netlist that
+`make pnr` synthesized from a clean export of commit 100be25 (RTL of
+commit 8a2359a: the decision FIFOs in block RAM, the SRAM I/O cells and
+delays, the link and core timing fixes), on 21 December 2026 from
+13:40 UTC, on cores shared with a place and route and other testbench runs.
+The bench builds again since the I/O cell library fix of the same script.
+The planted byte was caught first, and the run then passed:
+
+    netlist-smoke: planted byte caught: [638546000 ps] ERROR: port 0 frame id 65 byte 20 is 886411008b970021, expected 896411008b970021 (65 and 65 bytes)
+    SUMMARY test=netlist_smoke seed=1 result=PASS errors=0 sim_us=1671 up_sent=32
+      up_on_link=32 ds_sent=32 punts_read=0 latency_max_ns=1463 guarded_resets=0
+
+The cell types of the netlist were `CCU2C CLKDIVF DELAYF DELAYG DP16KD
+ECLKSYNCB EHXPLLL IDDRX1F IDDRX2F LUT4 MULT18X18D ODDRX1F ODDRX2F
+TRELLIS_DPR16X4 TRELLIS_FF TRELLIS_IO USRMCLK` and yosys's `$_TBUF_`. The
+run took 1,678 s. The host, punt and queue changes of commits a3de2f9 and
+27570e3 have not had a netlist run.
+

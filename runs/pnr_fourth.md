@@ -94,15 +94,9 @@ had, which puts them between commits bb40f09 and 64e597b.
 
 ## Placement
 
-The picture below shows seed 1 of commit 3e9c301 coloured by unit, in the
-legend order of doc/floorplan.rst section 4. The session table (red) fills
-the upper left, the policers (orange) and counters (grey) the upper right,
-and the link transmitter (blue) and receiver (cyan) the right and left edges.
-The eight port units spread over the middle and lower half of the die, away
-from their pins on the two side edges, so the nets between their receive
-logic and their pins, and between them and the table, cross the die.
-
-![placement of seed 1 of commit 3e9c301 by unit](pnr_fourth_placement.png)
+The picture of seed 1 of commit 3e9c301 showed the same spread of the port
+units as runs/pnr_fifth.md, where it was replaced by the picture of the
+first routed seed of commit 100be25.
 
 ## Not checked
 
