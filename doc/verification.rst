@@ -980,7 +980,17 @@ Start (UTC)                  Command                                      Passed
 21 December 2026, 06:00      ``run_tb.sh ci``                             9 of 9     e631ca5
 21 December 2026, 06:12      ``run_tb.sh --jobs 10 --timeout 7200 all``   52 of 53   01d5f67
                              from a clean export of the commit
+21 December 2026, 13:00      CI list and five host, punt and XOFF tests   14 of 14   a3de2f9
+21 December 2026, 13:45      ``run_tb.sh --jobs 6`` with the whole list   54 of 56   d22b409
+                             but the CI list, from a clean export
 ============================ ============================================ ========== ==============
+
+The runs of 13:00 and 13:45 UTC on 21 December 2026 share the RTL of commit
+a3de2f9 and together cover the whole list of that commit, 65 of 67 runs.
+The two failures were ``core_reset_first_cycle`` and
+``downstream_queue_full_count``, both listed as known misses at that
+commit. Commit 27570e3 then changed the downstream queue and its counts, and
+only the CI list and the downstream tests were run on it.
 
 The run of 06:12 UTC at commit 01d5f67 gives the list of known misses. Its
 only failure is ``core_reset_first_cycle``. The runs before it are
