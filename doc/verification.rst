@@ -983,14 +983,20 @@ Start (UTC)                  Command                                      Passed
 21 December 2026, 13:00      CI list and five host, punt and XOFF tests   14 of 14   a3de2f9
 21 December 2026, 13:45      ``run_tb.sh --jobs 6`` with the whole list   54 of 56   d22b409
                              but the CI list, from a clean export
+21 December 2026, 16:05      ten downstream and core reset tests, from    10 of 10   71ec630
+                             a clean export
 ============================ ============================================ ========== ==============
 
 The runs of 13:00 and 13:45 UTC on 21 December 2026 share the RTL of commit
 a3de2f9 and together cover the whole list of that commit, 65 of 67 runs.
 The two failures were ``core_reset_first_cycle`` and
 ``downstream_queue_full_count``, both listed as known misses at that
-commit. Commit 27570e3 then changed the downstream queue and its counts, and
-only the CI list and the downstream tests were run on it.
+commit. Commit 27570e3 then changed the downstream queue and its counts.
+The run of 16:05 UTC on commit 71ec630, whose RTL is that of commit
+27570e3, repeated the four oversubscription tests, the TX reset bursts,
+both core reset tests of the downstream path and the three queue tests,
+``downstream_queue_full_release`` among them. The rest of the whole list
+was not run on that RTL.
 
 The run of 06:12 UTC at commit 01d5f67 gives the list of known misses. Its
 only failure is ``core_reset_first_cycle``. The runs before it are

@@ -44,9 +44,9 @@ The figures below name the run that made them. Every unit exists at full
 size, the upstream and downstream paths run end to end under the top-level
 testbench, and the whole design synthesizes and packs. Timing is not closed
 and release 1.0 has not been made. The last whole design that was routed
-completely is commit bb40f09 (runs/pnr_second.md). The place and route of
-commit 100be25, whose RTL is that of commit 8a2359a, is recorded in
-runs/pnr_fourth.md.
+completely on every seed is commit bb40f09 (runs/pnr_second.md). Commit
+100be25, whose RTL is that of commit 8a2359a, has its committed seed routed
+(runs/pnr_fifth.md).
 
 The following are met.
 
@@ -61,14 +61,16 @@ The following are met.
 | Whole test list on the RTL of commit a3de2f9 | 65 of 67 runs pass, the two failures listed as known misses at that commit | doc/verification.rst section 8.1, commits a3de2f9 and d22b409 |
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
 | CI on a clean checkout, empty HOME | passes in 16 min 2 s, planted faults 4 of 4 caught | `.ci/run`, commit 2820405 |
-| One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte), commit 6891a94 |
+| One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte, _ipv4, _tx_reset), commit 71ec630 |
+| Downstream queue overflow with a device that ignores XOFF | 100 frames lost, TX_BUFFER_DROPS 100, TX_UNPAIRED 0, XOFF falls afterwards | downstream_queue_full_count and _release, commit 71ec630, runs/queue_full_count.md |
 | Netlist smoke test | passes on the synthesized netlist, fails on a planted byte | runs/netlist_smoke.md, commit 100be25 |
 | Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863, and the CI list at a3de2f9 |
 | Planted faults in CI | 4 of 4 rows caught (port unit and constraints) | `make faults`, runs/faults.md |
 | Planted faults of the whole RTL, each by its own run | rows 7, 8 and 10 to 14 caught by CI tests, rows 5, 6 and 9 equivalent | runs/faults.md sections 2, 6 and 7; `make faults-top` not run |
 | Table clear after the board reset | every word clear in 8,195 cycles, fails with the clear disabled | `make unit`, runs/ooc_table.md |
 | Counter SRAM at its rate with board delays | 16 record updates per 672 ns pass, 20 fail as they must | `make unit`, runs/io_budget.md section 6.5 |
-| Release check cases (crossing, hold, log, images) | 30 of 30 behave, every bad input fails | `scripts/test_release_checks.sh`, commit fdf1253 |
+| Release check cases (crossing, hold, log, images) | 30 of 30 behave, every bad input fails | `scripts/test_release_checks.sh`, commit 10d9406 |
+| Crossing report on routed delays | 466 crossings pass on seed 1 | runs/pnr_fifth.md, commit 100be25 with the report of commit 10d9406 |
 | link_rx_sclk 150 MHz, sram_clk_int 150 MHz | met on four seeds | runs/pnr_second.md, commit bb40f09 |
 | Link unit alone at 200 MHz | transmit 200.64 to 215.24 MHz, receive 204.62 to 220.51 MHz on four seeds | runs/ooc_link.md sections 11 and 12, commit bb66241 |
 | Port unit alone at a third above each clock | rgmii_tx_clk 184.98 to 189.47 MHz, receive 197.12 to 217.49 MHz on four seeds (target 166.67) | runs/pnr_fourth.md, commit 3e9c301 |
@@ -81,26 +83,25 @@ The following are open.
 
 | Item | Best figure | Run |
 |---|---|---|
-| Every clock on the committed seed and one other | no seed meets every clock; seed 4 misses only link_tx_sclk (124.41 of 150 MHz) | runs/pnr_second.md, commit bb40f09 |
-| Whole design after the timing fixes | PNR_FIGURES | runs/pnr_fourth.md, commit 100be25 |
+| Every clock on the committed seed and one other | seed 1 meets core_clk (94.08 MHz), sram_clk_int and six receive clocks, and misses link_tx_sclk (136.97 of 150), link_rx_sclk (143.31 of 150), rgmii_tx_clk (117.12 of 125), rgmii_rxc[3] (123.20) and rgmii_rxc[6] (117.21) | runs/pnr_fifth.md, commit 100be25 |
 | 10 ms full-rate run | fails the 12 µs bound on commit 8a2359a (12.912 µs); passed on commit 8ec4aa9 (11.457 µs worst over 12,339 frames up) | runs/full_run.md sections 4 and 5 |
-| Hold with the clock networks | no violation with ideal primary clocks (worst 0.327 ns); primary network skew unknown | runs/pnr_second.md, commit bb40f09 |
+| Hold with the clock networks | no violation on seed 1 with ideal primary clocks (worst 0.327 ns); primary network skew unknown | runs/pnr_fifth.md, commit 100be25 |
 | Core engine with the table alone at 125 MHz | 129.55 and 133.35 MHz on seeds 1 and 3, 121.64 on seed 2, seed 4 unrouted | runs/ooc_core.md, run 18, commit 8a2359a |
 | RTL line coverage, 90% per unit | 92.9% over 10 runs; table 72.9%, every other judged unit above 94% | runs/coverage.md, commit 8ec4aa9 |
 | External interface budgets with the routed figures of a current commit | evaluated on the placement of commit bb40f09 only | runs/io_budget.md |
-| Crossing report on routed delays | 432 crossings pass on the netlist of commit bb40f09; not run on routed delays since the report fix | runs/ooc_link.md, section 8 |
-| Configuration images of a seed that meets every clock | not made; ecppack packed seed 1 of commit bb40f09 to 1,703,217 bytes compressed | specification section 16.2 |
+| Configuration images of a seed that meets every clock | not made, no seed meets every clock; ecppack packed seed 1 of commit bb40f09 to 1,703,217 bytes compressed | specification section 16.2 |
 
 ## Known issues
 
-1. Timing is not met on any routed seed. On commit bb40f09 seed 4 misses
-   only link_tx_sclk, and the other seeds also miss core_clk and
-   rgmii_tx_clk (runs/pnr_second.md). Routing time is set by congestion
-   (runs/router.md, runs/pnr_fourth.md). Commits 64e597b and 8ec4aa9 did
-   not finish routing, and PNR_ISSUE. The region floorplan of
-   doc/floorplan.rst is off, because the static placer did not legalise
-   the full region set, and router2 did not converge within router1's
-   time.
+1. Timing is not met on any routed seed. Seed 1 of commit 100be25 misses
+   link_tx_sclk, link_rx_sclk, rgmii_tx_clk and the receive clocks of ports
+   3 and 6, each on a path of 5.5 to 7.2 ns of routing and about 1 ns of
+   logic: reset and enable fan-outs inside the port units and the link
+   receiver's dispatch to a distant port (runs/pnr_fifth.md). The port units
+   are placed across the lower two thirds of the die, away from their pins,
+   because the region floorplan of doc/floorplan.rst is off (the static
+   placer did not legalise the full region set). Routing takes 2 to 3 hours
+   a seed at 74% of the logic sites (runs/pnr_fourth.md). PNR_OTHERS
 2. The 10 ms run of commit 8a2359a missed the 12 µs latency bound by up to
    0.912 µs (runs/full_run.md section 5). LATENCY_ISSUE
 3. Out of context the core engine with the table misses 125 MHz on seed 2
@@ -120,7 +121,11 @@ The following are open.
    with its first failing check. core_reset_first_cycle finds the upstream
    descriptor FIFO heads taken in core cycle 4 after a core reset, where the
    specification (section 15.5) asks for the first cycle.
-   QUEUE_ISSUE
+   Since commit 27570e3 a port's XOFF falls after a descriptor queue
+   overflow only once its queue has drained below half (about 21 µs of
+   64-byte frames), and the order in which the drop count reaches the
+   re-wrap ahead of the decisions is argued in specification section 14.5
+   but not checked in simulation (runs/queue_full_count.md).
 7. Line coverage of the session table is 72.9% over the 10 runs of the
    last coverage run, below the 90% bar, because only one table test was in
    that run (runs/coverage.md). No coverage run has covered the whole list.
