@@ -72,11 +72,12 @@ upstream policer and counter update where the rules of section 4 say so, and
 sends a decision to the link unit. Decisions of one port leave the core in the
 order of that port's descriptors.
 
-The link unit's aggregator serves the ports round robin among those whose
-head frame has its decision and whose XOFF bit from the forwarding device is
-clear. A FORWARD frame goes on the link as an upstream header word followed by
-the frame, DA through FCS. A punted frame is copied, whole or cut to the snap
-length, into the punt buffer. A dropped frame is skipped.
+Among the ports whose head frame has its decision and whose XOFF bit from the
+forwarding device is clear, the link unit's aggregator serves the one whose
+head decision the core made first (section 14.4). A FORWARD frame goes on the
+link as an upstream header word followed by the frame, DA through FCS. A
+punted frame is copied, whole or cut to the snap length, into the punt buffer.
+A dropped frame is skipped.
 
 2.2 Downstream
 --------------
@@ -1104,7 +1105,7 @@ the bit was seen is still sent whole. The levels are derived in section 14.5.
 The bit holds every frame of the port, whatever its decision. A frame to be
 punted, dropped or discarded as unpaired waits at the head of the RX buffer
 like a forwarded one, and is copied, skipped or discarded only after the bit
-clears, in its turn of the round robin. A held punt is judged against the room
+clears, in its turn. A held punt is judged against the room
 in the punt buffer after the bit clears and counts in PUNT_FULL only if it
 does not fit then. A held unpaired frame counts in UP_UNPAIRED when it is
 discarded. The core's decisions are not held, so the punt policer, the session
@@ -1190,6 +1191,24 @@ total                                                       11.1 us
 
 The margin is 0.9 us. With 1,526-byte frames (198 words each) the total is
 11.16 us.
+
+The bound holds for any mix of lengths because of the order in which the
+aggregator serves the ports. Each decision takes an 11-bit ticket as it
+reaches the link TX clock, and the eligible port whose head decision has the
+oldest ticket is served. The core decides frames in the order in which they
+end, to within a few core cycles, so frames leave in that order across the
+ports. A frame then waits only for frames that ended before it. Every port
+delivers at most its line rate, which takes less than 87% of the link at any
+frame length (86.7% at 249 bytes, where the padding of the last word costs
+most), so the frames still queued ahead of it never amount to more than one
+maximum frame per port, the collision case of the table above. Round robin
+with one frame a turn does not have this property. A port with several short
+frames queued behind a round of long frames waits a whole round for each,
+which took a frame of a 700 us slice of the 10 ms run to 12.912 us on commit
+a3de2f9. Where no eligible port holds the oldest ticket, the aggregator falls
+back to round robin. That is the case for one cycle after the oldest port is
+taken, and after an XOFF hold long enough to leave tickets more than half the
+range apart.
 
 14.5 Buffers and Flow Control
 -----------------------------

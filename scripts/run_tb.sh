@@ -65,6 +65,7 @@ ci_tests="ci_short ci_errors ci_stalls ci_reset ci_cw_error ci_same_session ci_m
 all_tests="table_stages link_lane_skew fill_buckets same_session_line_rate counter_wrap relocating_inserts
   uncorrectable_error correctable_error age_scan_race phy_clock_stop link_loss_mid_frame
   reset_each_domain core_reset_during_insert core_reset_long_downstream collision_latency
+  mixed_collision_latency
   punt_and_inject policer_rates stale_invalidation link_control_word_error downstream_moves
   mdio_every_phy flash_update_image flash_fallback_guard
   script:tests/cases/tb/two_sessions.txt

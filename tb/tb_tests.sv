@@ -1837,6 +1837,66 @@ class tb_env;
     final_checks(1, 2);
   endtask
 
+  // Mixed lengths at line rate on every port with no pause. Each port repeats
+  // its own cycle of lengths from its own start, which queues several frames
+  // on some ports behind runs of long frames on the others. The cycles and
+  // starts were chosen with a model of the link's arbitration, and round
+  // robin with one frame a turn let a frame of this case wait 15.3 us.
+  localparam int MIXED_CYCLE = 8;
+
+  static int mixed_lengths [PORTS][MIXED_CYCLE] = '{
+    '{ 610,   64,   64,   64,   64,    0,    0,    0},
+    '{  64, 1518,   64, 1171,    0,    0,    0,    0},
+    '{1518, 1518, 1518, 1518, 1518,  861, 1518,   64},
+    '{1518,   64, 1518,  646,   64,  597, 1518, 1518},
+    '{1322, 1109,   64,   64,  502, 1518,    0,    0},
+    '{1518, 1095,    0,    0,    0,    0,    0,    0},
+    '{  64, 1518,  337,   64, 1518,  990,   64,    0},
+    '{  64,   64, 1518,   64, 1463,   64,    0,    0}};
+
+  static real mixed_start_us [PORTS] = '{1.55, 0.54, 1.1, 2.96, 2.83, 2.63, 2.45, 1.35};
+
+  static task automatic mixed_port(int port, longint end_ps);
+    traffic_t t;
+    int       k;
+    wait_us(mixed_start_us[port]);
+    k = 0;
+    while (now_ps() < end_ps) begin
+      if (mixed_lengths[port][k] == 0) k = 0;
+      t = traffic(1, mixed_lengths[port][k], mixed_lengths[port][k]);
+      t.ipv6_percent = 0;
+      phy_send(make_up_frame(port, t));
+      k = (k + 1) % MIXED_CYCLE;
+    end
+  endtask
+
+  static task automatic test_mixed_collision_latency(real duration_us);
+    longint end_ps;
+    longint good;
+    bring_up(1);
+    set_sessions(8);
+    latency_limit_ps = 12_000_000;
+    end_ps = now_ps() + longint'(duration_us * 1.0e6);
+    fork
+      mixed_port(0, end_ps);
+      mixed_port(1, end_ps);
+      mixed_port(2, end_ps);
+      mixed_port(3, end_ps);
+      mixed_port(4, end_ps);
+      mixed_port(5, end_ps);
+      mixed_port(6, end_ps);
+      mixed_port(7, end_ps);
+    join
+    drain(300.0);
+    note($sformatf("latency max %0.3f us mean %0.3f us over %0d frames", real'(latency_max) / 1.0e6,
+                   latency_count > 0 ? real'(latency_sum) / real'(latency_count) / 1.0e6 : 0.0,
+                   latency_count));
+    good = 0;
+    for (int p = 0; p < PORTS; p++) good += up_good[p];
+    if (latency_count != good) fail($sformatf("%0d upstream frames sent, %0d measured at the link", good, latency_count));
+    final_checks(1, 2);
+  endtask
+
   // Discovery and control frames punted whole, replies injected
   static task automatic test_punt_and_inject();
     key_t    key;
@@ -2986,6 +3046,7 @@ class tb_env;
       "core_reset_during_insert":   test_core_reset_during_insert();
       "core_reset_long_downstream": test_core_reset_long_downstream();
       "collision_latency":          test_collision_latency(40);
+      "mixed_collision_latency":    test_mixed_collision_latency(120.0);
       "punt_and_inject":            test_punt_and_inject();
       "policer_rates":              test_policer_rates(1);
       "stale_invalidation":         test_stale_invalidation();

@@ -84,8 +84,17 @@ module link_aggregator
   // this same entry moves that port's write index.
   logic [8:0] demux_address;
 
+  // Decision tickets
+  logic [TICKET_W-1:0] ticket;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)            ticket <= '0;
+    else if (decision_pop) ticket <= ticket + 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (decision_pop) begin
+      demux_entry.ticket       <= ticket;
       demux_address            <= {decision.port, write_index[decision.port]};
       demux_port               <= decision.port;
       demux_entry.seq          <= decision.seq;
@@ -367,7 +376,73 @@ module link_aggregator
     end
   end
 
-  // Round robin, lowest port above the last one served first
+  // Oldest head first
+  // The core decides frames in the order in which they end, to within a few
+  // cycles, so serving the oldest head decision sends them in that order
+  // whatever their ports and lengths. Round robin alone, one frame a turn,
+  // made a port with several short frames queued wait a whole round for each.
+  //
+  // older[p][q] is set when port p's head decision was numbered before port
+  // q's. Each pair is compared once and its mirror takes the complement, so
+  // at most one port wins. The win is two cycles behind eligible_q and is
+  // used only while the port is still eligible.
+  function automatic logic issued_before(input logic [TICKET_W-1:0] first, input logic [TICKET_W-1:0] second);
+    logic [TICKET_W-1:0] gap;
+    gap    = first - second;
+    issued_before = gap[TICKET_W-1];
+  endfunction
+
+  logic [NUM_PORTS-1:0] older [NUM_PORTS];
+  logic [NUM_PORTS-1:0] winner;
+  logic [NUM_PORTS-1:0] oldest;
+  logic [NUM_PORTS-1:0] oldest_held;
+  logic [PORT_W-1:0]    oldest_encoded;
+  logic [PORT_W-1:0]    oldest_port;
+  logic                 oldest_found;
+
+  // A new head is compared with the other heads as it loads. The order of
+  // two tickets never changes, so only that port's row and column are written.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) older[p][p] <= 1'b1;
+    if (refill_return)
+      for (int q = 0; q < NUM_PORTS; q++)
+        if (PORT_W'(q) != refill_return_port) begin
+          older[refill_return_port][q] <= issued_before(refill_held.ticket, head[q].ticket);
+          older[q][refill_return_port] <= !issued_before(refill_held.ticket, head[q].ticket);
+        end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) winner[p] = eligible_q[p] && ((older[p] | ~eligible_q) == '1);
+  end
+
+  // The winner is encoded a stage later, off the compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest      <= '0;
+      oldest_held <= '0;
+    end else begin
+      oldest      <= winner;
+      oldest_held <= oldest;
+    end
+  end
+
+  always_comb begin
+    oldest_encoded = '0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (oldest[p]) oldest_encoded = oldest_encoded | PORT_W'(p);
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_port <= oldest_encoded;
+  end
+
+  assign oldest_found = (oldest_held & eligible_q) != '0;
+
+  // Round robin, lowest port above the last one served first, where no
+  // eligible port is the oldest. That is the case for two cycles after the
+  // oldest port is taken, and when a long XOFF hold has left tickets more
+  // than half a range apart.
   logic              pick_found;
   logic [PORT_W-1:0] pick_port;
   logic              pick_valid_q;
@@ -395,6 +470,7 @@ module link_aggregator
     for (int p = NUM_PORTS - 1; p >= 0; p--) begin
       if (eligible_q[p] && above_last[p]) pick_port = PORT_W'(p);
     end
+    if (oldest_found) pick_port = oldest_port;
   end
 
   // A second register stage decodes the pick for the fetcher
@@ -677,6 +753,10 @@ module link_aggregator
   // length comes from the buffer header
   logic unused_decision_length;
   assign unused_decision_length = ^current.length;
+
+  // The ticket only orders the heads
+  logic unused_ticket;
+  assign unused_ticket = ^current.ticket;
 
   // Headers built in the prepare cycle
   assign head_length = current_length;

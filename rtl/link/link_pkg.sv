@@ -143,8 +143,14 @@ package link_pkg;
   // Local formats
   // ==========================================================================
 
-  // Upstream decision as kept in the per-port queues (the port is the queue)
+  // Upstream decision as kept in the per-port queues (the port is the queue).
+  // The ticket numbers the decisions of all ports in the order the core
+  // made them. Its half range of 1,024 is above the 521 decisions that the
+  // queues, the heads and the demultiplexer can hold at once.
+  localparam int TICKET_W = 11;
+
   typedef struct packed {
+    logic [TICKET_W-1:0]  ticket;
     logic [SEQ_W-1:0]     seq;
     action_t              action;
     reason_t              reason;
