@@ -648,6 +648,9 @@ core_reset_long_downstream                core reset with six 1,492-byte frames 
                                           for one port
 collision_latency                         eight ports at 1,518 bytes with no pause,      14.4         no  pass
                                           every frame within 12 µs
+mixed_collision_latency                   every port at line rate with its own cycle of  2.1, 14.4    no  pass (record of the 10 ms
+                                          short and long frames, several frames queued                    run, section 6)
+                                          on some ports, every frame within 12 µs
 punt_and_inject                           PADI, PADR and LCP punted whole, misses cut,   12           no  pass
                                           PADO injected, punt policer burst
 policer_rates                             64 kb/s and 1 Gb/s profiles, admitted rate of  10.1, 10.3   no  pass

@@ -63,6 +63,8 @@ The following are met.
 | CI on a clean checkout, empty HOME | passes in 16 min 2 s, planted faults 4 of 4 caught | `.ci/run`, commit 2820405 |
 | One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte, _ipv4, _tx_reset), commit 71ec630 |
 | Downstream queue overflow with a device that ignores XOFF | 100 frames lost, TX_BUFFER_DROPS 100, TX_UNPAIRED 0, XOFF falls afterwards | downstream_queue_full_count and _release, commit 71ec630, runs/queue_full_count.md |
+| 10 ms full-rate run | 12,322 frames up and 12,301 down, none lost, worst latency 7.162 µs of 12 | runs/full_run.md section 6, RTL of commit a3de2f9 with the aggregator of commit 98be5bf |
+| Upstream latency with mixed lengths queued behind long frames | worst 8.611 µs of 12 (15.278 µs before the aggregator change) | mixed_collision_latency, runs/full_run.md section 6.4 |
 | Netlist smoke test | passes on the synthesized netlist, fails on a planted byte | runs/netlist_smoke.md, commit 100be25 |
 | Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863, and the CI list at a3de2f9 |
 | Planted faults in CI | 4 of 4 rows caught (port unit and constraints) | `make faults`, runs/faults.md |
@@ -72,7 +74,7 @@ The following are met.
 | Release check cases (crossing, hold, log, images) | 30 of 30 behave, every bad input fails | `scripts/test_release_checks.sh`, commit 10d9406 |
 | Crossing report on routed delays | 466 crossings pass on seed 1 | runs/pnr_fifth.md, commit 100be25 with the report of commit 10d9406 |
 | link_rx_sclk 150 MHz, sram_clk_int 150 MHz | met on four seeds | runs/pnr_second.md, commit bb40f09 |
-| Link unit alone at 200 MHz | transmit 200.64 to 215.24 MHz, receive 204.62 to 220.51 MHz on four seeds | runs/ooc_link.md sections 11 and 12, commit bb66241 |
+| Link unit alone at 200 MHz | transmit 202.02 to 209.51 MHz, receive 201.25 to 218.48 MHz on four seeds | runs/full_run.md section 6.4, commit 98be5bf |
 | Port unit alone at a third above each clock | rgmii_tx_clk 184.98 to 189.47 MHz, receive 197.12 to 217.49 MHz on four seeds (target 166.67) | runs/pnr_fourth.md, commit 3e9c301 |
 | Session table alone at 125 MHz | 135.1 to 149.0 MHz on four seeds | runs/ooc_table.md, run R |
 | SRAM registers in the I/O cells | all 131 pin registers pack into I/O cells, 45 delay taps on each data input | runs/io_budget.md sections 1 and 6.3 |
@@ -84,7 +86,6 @@ The following are open.
 | Item | Best figure | Run |
 |---|---|---|
 | Every clock on the committed seed and one other | seed 1 meets core_clk (94.08 MHz), sram_clk_int and six receive clocks, and misses link_tx_sclk (136.97 of 150), link_rx_sclk (143.31 of 150), rgmii_tx_clk (117.12 of 125), rgmii_rxc[3] (123.20) and rgmii_rxc[6] (117.21) | runs/pnr_fifth.md, commit 100be25 |
-| 10 ms full-rate run | fails the 12 µs bound on commit 8a2359a (12.912 µs); passed on commit 8ec4aa9 (11.457 µs worst over 12,339 frames up) | runs/full_run.md sections 4 and 5 |
 | Hold with the clock networks | no violation on seed 1 with ideal primary clocks (worst 0.327 ns); primary network skew unknown | runs/pnr_fifth.md, commit 100be25 |
 | Core engine with the table alone at 125 MHz | 129.55 and 133.35 MHz on seeds 1 and 3, 121.64 on seed 2, seed 4 unrouted | runs/ooc_core.md, run 18, commit 8a2359a |
 | RTL line coverage, 90% per unit | 92.9% over 10 runs; table 72.9%, every other judged unit above 94% | runs/coverage.md, commit 8ec4aa9 |
@@ -102,8 +103,14 @@ The following are open.
    because the region floorplan of doc/floorplan.rst is off (the static
    placer did not legalise the full region set). Routing takes 2 to 3 hours
    a seed at 74% of the logic sites (runs/pnr_fourth.md). PNR_OTHERS
-2. The 10 ms run of commit 8a2359a missed the 12 µs latency bound by up to
-   0.912 µs (runs/full_run.md section 5). LATENCY_ISSUE
+2. The link aggregator serves the oldest head decision first since commit
+   98be5bf, where the agreed architecture has round robin, because round
+   robin let a frame wait one round for every frame queued ahead of it on
+   its port (12.912 µs on commit 8a2359a, runs/full_run.md section 6). The
+   change has had no design review. No test holds a port under XOFF long
+   enough for the tickets to lie half their range apart, where the
+   aggregator falls back to round robin. The 10 ms run with the change did
+   not include the downstream queue change of commit 27570e3.
 3. Out of context the core engine with the table misses 125 MHz on seed 2
    of run 18 (121.64 MHz, the session table's port-B hold, through the age
    and reverse-map compare), and seed 4 did not finish routing
