@@ -795,6 +795,36 @@ punt_buffer_full                          four whole 1,518-byte punts into the e
                                           punt buffer with the punt policer open:                         dropped (known miss)
                                           PUNT_FULL 2, PUNT_DROP, a whole punt at the
                                           head
+error_log_overflow                        error log filled by 511 map parity errors of   8.3, 9.4,    no  pass
+                                          one session's fetches and one scanner          9.5,
+                                          invalidation; 24 more parity errors dropped as interface
+                                          FETCH_MISS, MAP_ERROR set, counted in          4.11, 5.3
+                                          MAP_ERRORS and ERRLOG_OVERFLOWS; a queued
+                                          invalidation, a scanner invalidation, a map
+                                          repair and a duplicate removal held back, a
+                                          scrub made; after pops the invalidation found
+                                          by the next lookup and the rest by the next
+                                          scanner pass; every entry checked; both
+                                          counters cleared by a write; the repaired
+                                          sessions forwarded both ways
+error_log_parity_fill                     512 map parity errors into the empty log all   8.3          no  fail: ERRLOG_OVERFLOWS 1 after 512
+                                          logged with ERRLOG_OVERFLOWS 0, the 513th lost                  parity errors (known miss)
+                                          and counted, 512 entries popped
+fetch_ecc_errors                          a single error in a fetched slot corrected in  4.2, 8.3,    no  fail: neither slot rewritten, no count
+                                          flight and scrubbed, a double error dropped as 9.4              or entry (known miss)
+                                          FETCH_MISS, invalidated, counted and logged
+table_repairs_and_moves                   TBL_OP 7, find and delete of an absent key,    9.1 to 9.5   no  pass
+                                          DUPLICATE ahead of SESSION_USED, SESSION_USED
+                                          on a map word failing parity, TABLE_READ and
+                                          delete of a present session; at SCAN_INTERVAL
+                                          1 the scanner scrubs a valid entry and repairs
+                                          map words naming an empty slot and another
+                                          session's slot, logged and reported idle; an
+                                          insert that needs two moves, with an
+                                          uncorrectable candidate neither free nor moved
+table_read_bad_map                        TABLE_READ of four map words that are invalid  9.3,         no  fail: TBL_MAP reads zero (known miss)
+                                          or fail parity: NOT_FOUND and the stored word  interface
+                                          in TBL_MAP                                     4.12
 ========================================= ============================================== ============ === ======================================
 
 The whole list was run again from a clean export of commit 01d5f67
@@ -864,6 +894,29 @@ fail with ``+PLANT_HOST=<name>``, a planted bench fault listed with its first
 error in ``runs/coverage.md``, section 5, and the other two fail on the RTL.
 Their results come from runs with seed 1 on the RTL of commit 8ec4aa9
 (``runs/coverage.md``), not from the runs of section 8.
+
+The tests of ``tb/tb_tests_errlog.sv`` were written from specification
+section 8.3, the interface document's table of FIFOs and specification
+sections 9.1 to 9.5, the last for the table lines that a coverage run of
+the table tests on the RTL of commit a3de2f9 left. The error log is filled by the map
+parity errors of fetches, one entry for each downstream frame of a session
+whose map word fails parity. Words in the low slots of bank 0 are written
+through TABLE_RAW_WRITE and TABLE_MAP_WRITE, in the model as well, so that a
+short scanner run reaches them, and the other sessions of these tests sit at
+slot 1,024 or above. In ``error_log_overflow`` the scanner's next pass runs
+while the host reads the rest of the log in one burst, and the model is then
+stepped over the same slots, its whole passes taken from the time that the
+scanner ran. The log is filled by 511 parity entries and one scanner
+invalidation, because the engine takes no more than 511 parity entries
+(``error_log_parity_fill``). The queued invalidation of that test comes from
+a lookup, because a fetch queues none (``fetch_ecc_errors``).
+
+Every check of these tests has a name, and ``+PLANT_ERRLOG=<name>`` inverts
+bit 0 of its expected value, or of every expected value with
+``+PLANT_ERRLOG=all``. A planted check that passes is reported, and the last
+note of the run gives the planted checks caught. Their results come from
+runs with seed 1 on the RTL of commit a3de2f9, not from the runs of
+section 8.
 
 6 Protocol-Model Cases
 ======================

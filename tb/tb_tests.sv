@@ -2994,6 +2994,7 @@ class tb_env;
 `ifndef TB_NETLIST
 `include "tb/tb_tests_downstream.sv"
 `include "tb/tb_tests_host.sv"
+`include "tb/tb_tests_errlog.sv"
 `endif
 `include "tb/tb_tests_checks.sv"
 
@@ -3080,6 +3081,11 @@ class tb_env;
       "upstream_xoff_punt":                 test_up_xoff_punt();
       "punt_buffer_full":                   test_punt_buffer_full();
       "downstream_waiting_frames":          test_ds_waiting_frames(3, 100);
+      "error_log_overflow":                 test_error_log_overflow(24);
+      "error_log_parity_fill":              test_error_log_parity_fill();
+      "fetch_ecc_errors":                   test_fetch_ecc_errors();
+      "table_repairs_and_moves":            test_table_repairs_and_moves();
+      "table_read_bad_map":                 test_table_read_bad_map();
 `endif
       default: begin
         if (name.len() > 7 && name.substr(0, 6) == "script:")

@@ -55,31 +55,31 @@ The following are met.
 | Insert study, 100 random fills | worst first failure at 99.11% occupancy (bar 85%) | runs/insert_study.md |
 | Message protocol model | 2,688,340 states, pass | runs/murphi.md |
 | Pipeline protocol model, map read in stage 1 | 3,938,951 states, pass | runs/murphi.md, commit 64e597b |
-| Model unit tests | 151 of 151 pass | `make model-test`, commit 3ae850a |
-| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints`, commit 3ae850a |
-| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci`, commit a3de2f9 |
+| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit 98be5bf |
+| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit 98be5bf |
+| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit 98be5bf |
 | Whole test list on the RTL of commit a3de2f9 | 65 of 67 runs pass, the two failures listed as known misses at that commit | doc/verification.rst section 8.1, commits a3de2f9 and d22b409 |
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
-| CI on a clean checkout, empty HOME | passes in 16 min 2 s, planted faults 4 of 4 caught | `.ci/run`, commit 2820405 |
+| CI on a clean checkout, empty HOME | passes in 26 min 28 s beside place-and-route and testbench runs (16 min 2 s on a quieter machine at commit 2820405), planted faults 4 of 4 caught | `.ci/run`, commit 98be5bf |
 | One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte, _ipv4, _tx_reset), commit 71ec630 |
 | Downstream queue overflow with a device that ignores XOFF | 100 frames lost, TX_BUFFER_DROPS 100, TX_UNPAIRED 0, XOFF falls afterwards | downstream_queue_full_count and _release, commit 71ec630, runs/queue_full_count.md |
 | 10 ms full-rate run | 12,322 frames up and 12,301 down, none lost, worst latency 7.162 µs of 12 | runs/full_run.md section 6, RTL of commit a3de2f9 with the aggregator of commit 98be5bf |
 | Upstream latency with mixed lengths queued behind long frames | worst 8.611 µs of 12 (15.278 µs before the aggregator change) | mixed_collision_latency, runs/full_run.md section 6.4 |
 | Netlist smoke test | passes on the synthesized netlist, fails on a planted byte | runs/netlist_smoke.md, commit 100be25 |
-| Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863, and the CI list at a3de2f9 |
+| Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863; icarus_smoke in CI, commit 98be5bf |
 | Planted faults in CI | 4 of 4 rows caught (port unit and constraints) | `make faults`, runs/faults.md |
 | Planted faults of the whole RTL, each by its own run | rows 7, 8 and 10 to 14 caught by CI tests, rows 5, 6 and 9 equivalent | runs/faults.md sections 2, 6 and 7; `make faults-top` not run |
+| Unit benches | port smoke, table clear, downstream queue, link refusal and counter rate pass | `make unit`, commit ef7779f |
 | Table clear after the board reset | every word clear in 8,195 cycles, fails with the clear disabled | `make unit`, runs/ooc_table.md |
 | Counter SRAM at its rate with board delays | 16 record updates per 672 ns pass, 20 fail as they must | `make unit`, runs/io_budget.md section 6.5 |
 | Release check cases (crossing, hold, log, images) | 30 of 30 behave, every bad input fails | `scripts/test_release_checks.sh`, commit 10d9406 |
 | Crossing report on routed delays | 466 crossings pass on seed 1 | runs/pnr_fifth.md, commit 100be25 with the report of commit 10d9406 |
-| link_rx_sclk 150 MHz, sram_clk_int 150 MHz | met on four seeds | runs/pnr_second.md, commit bb40f09 |
 | Link unit alone at 200 MHz | transmit 202.02 to 209.51 MHz, receive 201.25 to 218.48 MHz on four seeds | runs/full_run.md section 6.4, commit 98be5bf |
-| Port unit alone at a third above each clock | rgmii_tx_clk 184.98 to 189.47 MHz, receive 197.12 to 217.49 MHz on four seeds (target 166.67) | runs/pnr_fourth.md, commit 3e9c301 |
+| Port unit alone at a third above each clock | rgmii_tx_clk 184.98 to 189.47 MHz, receive 197.12 to 217.49 MHz on four seeds (target 166.67); with the queue drop count, 189.14 to 189.68 and 205.68 to 211.19 MHz on seeds 1 and 2 | runs/pnr_fourth.md, commit 3e9c301; runs/queue_full_count.md, commit 27570e3 |
 | Session table alone at 125 MHz | 135.1 to 149.0 MHz on four seeds | runs/ooc_table.md, run R |
 | SRAM registers in the I/O cells | all 131 pin registers pack into I/O cells, 45 delay taps on each data input | runs/io_budget.md sections 1 and 6.3 |
 | SRAM and SPI budgets with the routed paths of commit bb40f09 | read setup 0.62 ns, hold 0.63 ns, turn-around 6.32 ns, MISO setup 47.3 ns | runs/io_budget.md section 6.2, RTL of commit 3e9c301 |
-| Whole-design synthesis and pack | 46,107 LUT4, 819 TRELLIS_DPR16X4, 183 DP16KD, 74% of logic sites | runs/pnr_fourth.md, commit 100be25 |
+| Whole-design synthesis and pack | 47,197 LUT4, 53,622 TRELLIS_FF, 819 TRELLIS_DPR16X4, 183 DP16KD, 77% of logic sites | CI, commit 98be5bf |
 
 The following are open.
 
