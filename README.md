@@ -40,7 +40,8 @@ Tools: yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator
 
 ## Status
 
-The figures below name the run that made them. Every unit exists at full
+The figures below name the run and the commit that made them, from commit
+3e9c301 to commit 0e3ad74 unless a row names an older one. Every unit exists at full
 size, the upstream and downstream paths run end to end under the top-level
 testbench, and the whole design synthesizes and packs. Timing is not closed
 and release 1.0 has not been made. The last whole design that was routed
@@ -101,8 +102,10 @@ The following are open.
    receiver's dispatch to a distant port (runs/pnr_fifth.md). The port units
    are placed across the lower two thirds of the die, away from their pins,
    because the region floorplan of doc/floorplan.rst is off (the static
-   placer did not legalise the full region set). Routing takes 2 to 3 hours
-   a seed at 74% of the logic sites (runs/pnr_fourth.md). PNR_OTHERS
+   placer did not legalise the full region set). Routing took 2 h 13 min on
+   seed 1, and seeds 2 to 4 had not finished after 4 hours
+   (runs/pnr_fifth.md). The later commits raise the packed logic from 74% to
+   77% of the sites (commit 98be5bf) and have not been placed.
 2. The link aggregator serves the oldest head decision first since commit
    98be5bf, where the agreed architecture has round robin, because round
    robin let a frame wait one round for every frame queued ahead of it on
@@ -114,7 +117,9 @@ The following are open.
 3. Out of context the core engine with the table misses 125 MHz on seed 2
    of run 18 (121.64 MHz, the session table's port-B hold, through the age
    and reverse-map compare), and seed 4 did not finish routing
-   (runs/ooc_core.md).
+   (runs/ooc_core.md). The receive side of the link unit missed 200 MHz on
+   seed 1 of commit a3de2f9 (193.95 MHz) and met it on all four seeds of
+   commit 98be5bf, so its margin is small.
 4. Hold is not listed as met. `scripts/check_hold.py` traces every clock pin
    to its source, but nextpnr gives the primary clock networks no delay, so
    their skew is not in the check and no sourced skew bound is applied.
@@ -125,39 +130,53 @@ The following are open.
    Port 4's receive delay of 62 taps depends on where the placer puts its
    clock buffer.
 6. The tests listed in tests/known_misses.txt fail against the RTL, each
-   with its first failing check. core_reset_first_cycle finds the upstream
-   descriptor FIFO heads taken in core cycle 4 after a core reset, where the
-   specification (section 15.5) asks for the first cycle.
-   Since commit 27570e3 a port's XOFF falls after a descriptor queue
+   with its first failing check and the section it violates:
+   core_reset_first_cycle (upstream descriptor heads taken in core cycle 4
+   after a core reset, specification section 15.5 asks for the first),
+   error_log_parity_fill (the error log takes 511 map parity entries, not
+   512), fetch_ecc_errors (a session fetch neither scrubs a single-bit
+   error nor invalidates and logs a double-bit one, specification sections
+   8.3 and 9.4) and table_read_bad_map (TBL_MAP reads zero after a
+   TABLE_READ of a bad map word, interface section 4.12).
+7. Since commit 27570e3 a port's XOFF falls after a descriptor queue
    overflow only once its queue has drained below half (about 21 µs of
    64-byte frames), and the order in which the drop count reaches the
    re-wrap ahead of the decisions is argued in specification section 14.5
    but not checked in simulation (runs/queue_full_count.md).
-7. Line coverage of the session table is 72.9% over the 10 runs of the
+8. Line coverage of the session table is 72.9% over the 10 runs of the
    last coverage run, below the 90% bar, because only one table test was in
-   that run (runs/coverage.md). No coverage run has covered the whole list.
-8. `make faults-top` has not been run as one target since the checks of
-   rows 10, 12, 13 and 14 were added. Each of those rows was run alone with
-   the one CI test that catches it (runs/faults.md sections 6 and 7). Rows 5
-   to 14 of the draw table were written before their runs but committed
-   after them. No fault was drawn from the flow scripts, because nothing
-   short of synthesis or place and route reads them.
-9. ERRLOG_ISSUE
-10. nextpnr-ecp5 0.11.1 does not support DLLDELD, so the link receive clock
+   that run (runs/coverage.md). No coverage run has covered the whole list,
+   and the table tests added at commit 0e3ad74 have no coverage figure in
+   the repository.
+9. The whole test list has not been run on the RTL of commit 98be5bf or
+   later. The CI list, the downstream and core reset tests and
+   mixed_collision_latency were run on it (doc/verification.rst section
+   8.1, runs/full_run.md section 6).
+10. `make faults-top` has not been run as one target since the checks of
+    rows 10, 12, 13 and 14 were added. Each of those rows was run alone with
+    the one CI test that catches it (runs/faults.md sections 6 and 7). Rows
+    5 to 14 of the draw table were written before their runs but committed
+    after them. No fault was drawn from the flow scripts, because nothing
+    short of synthesis or place and route reads them.
+11. Specification sections 14.2 and 14.5 give 85.4% as the highest link
+    load of line-rate traffic. The load peaks at 86.7%, for 249-byte frames,
+    where the padding of the last link word costs most (specification
+    section 14.4).
+12. nextpnr-ecp5 0.11.1 does not support DLLDELD, so the link receive clock
     goes from its pad straight to ECLKSYNCB and each lane's DELAYF makes the
     90-degree shift (design review row DR-18).
-11. The IPoE change is not built. The parser classifies IPoE frames and the
+13. The IPoE change is not built. The parser classifies IPoE frames and the
     core treats them as OTHER.
-12. The fallback image loads at power-up and the update image only at the
+14. The fallback image loads at power-up and the update image only at the
     next configuration (PROGRAMN or a REFRESH command), which nothing in the
     design starts. The sequence has not been tried on a board.
-13. The first whole-design run (runs/pnr_first.md) and the intermediate
+15. The first whole-design run (runs/pnr_first.md) and the intermediate
     column of runs/pnr_second.md were made on working-tree snapshots and
     belong to no commit.
-14. The 7.94 Gb/s link figure of the requirements leaves out control words
+16. The 7.94 Gb/s link figure of the requirements leaves out control words
     and padding. With them the link carries 8.20 Gb/s of 9.6 Gb/s
     (specification, section 14.7).
-15. The link gearing start-up sequence was checked only against the
+17. The link gearing start-up sequence was checked only against the
     project's own ECLKSYNCB and CLKDIVF models, and no check watches the
     order of its steps.
-16. Every testbench run in this list used seed 1 only.
+18. Every testbench run in this list used seed 1 only.
