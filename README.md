@@ -40,14 +40,13 @@ Tools: yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator
 
 ## Status
 
-The figures below name the run and the commit that made them, from commit
-3e9c301 to commit 0e3ad74 unless a row names an older one. Every unit exists at full
-size, the upstream and downstream paths run end to end under the top-level
-testbench, and the whole design synthesizes and packs. Timing is not closed
-and release 1.0 has not been made. The last whole design that was routed
-completely on every seed is commit bb40f09 (runs/pnr_second.md). Commit
-100be25, whose RTL is that of commit 8a2359a, has its committed seed routed
-(runs/pnr_fifth.md).
+The figures below name the run and the commit that made them. Every unit
+exists at full size, the upstream and downstream paths run end to end under
+the top-level testbench, and the whole design synthesizes and packs. Timing
+is not closed and release 1.0 has not been made. The last whole design
+routed on every seed is commit bb40f09 (runs/pnr_second.md). Commit 100be25,
+whose RTL is that of commit 8a2359a, has its committed seed routed
+(runs/pnr_fifth.md). The newest commit that the figures name is 0e3ad74.
 
 The following are met.
 
