@@ -55,18 +55,18 @@ The following are met.
 | Insert study, 100 random fills | worst first failure at 99.11% occupancy (bar 85%) | runs/insert_study.md |
 | Message protocol model | 2,688,340 states, pass | runs/murphi.md |
 | Pipeline protocol model, map read in stage 1 | 3,938,951 states, pass | runs/murphi.md, commit 64e597b |
-| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit 98be5bf |
-| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit 98be5bf |
-| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit 98be5bf |
+| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit 0e3ad74 |
+| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit 0e3ad74 |
+| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit 0e3ad74 |
 | Whole test list on the RTL of commit a3de2f9 | 65 of 67 runs pass, the two failures listed as known misses at that commit | doc/verification.rst section 8.1, commits a3de2f9 and d22b409 |
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
-| CI on a clean checkout, empty HOME | passes in 26 min 28 s beside place-and-route and testbench runs (16 min 2 s on a quieter machine at commit 2820405), planted faults 4 of 4 caught | `.ci/run`, commit 98be5bf |
+| CI on a clean checkout, empty HOME | passes in 23 min 33 s beside place-and-route and testbench runs (26 min 28 s at commit 98be5bf, 16 min 2 s on a quieter machine at commit 2820405), planted faults 4 of 4 caught | `.ci/run`, commit 0e3ad74 |
 | One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte, _ipv4, _tx_reset), commit 71ec630 |
 | Downstream queue overflow with a device that ignores XOFF | 100 frames lost, TX_BUFFER_DROPS 100, TX_UNPAIRED 0, XOFF falls afterwards | downstream_queue_full_count and _release, commit 71ec630, runs/queue_full_count.md |
 | 10 ms full-rate run | 12,322 frames up and 12,301 down, none lost, worst latency 7.162 µs of 12 | runs/full_run.md section 6, RTL of commit a3de2f9 with the aggregator of commit 98be5bf |
 | Upstream latency with mixed lengths queued behind long frames | worst 8.611 µs of 12 (15.278 µs before the aggregator change) | mixed_collision_latency, runs/full_run.md section 6.4 |
 | Netlist smoke test | passes on the synthesized netlist, fails on a planted byte | runs/netlist_smoke.md, commit 100be25 |
-| Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863; icarus_smoke in CI, commit 98be5bf |
+| Icarus four-state run | no unknown control output after reset, planted unknown caught | `make icarus`, commit d634863; icarus_smoke in CI, commit 0e3ad74 |
 | Planted faults in CI | 4 of 4 rows caught (port unit and constraints) | `make faults`, runs/faults.md |
 | Planted faults of the whole RTL, each by its own run | rows 7, 8 and 10 to 14 caught by CI tests, rows 5, 6 and 9 equivalent | runs/faults.md sections 2, 6 and 7; `make faults-top` not run |
 | Unit benches | port smoke, table clear, downstream queue, link refusal and counter rate pass | `make unit`, commit ef7779f |
