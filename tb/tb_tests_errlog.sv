@@ -226,23 +226,30 @@
                    position[12:0], steps, reported));
   endtask
 
-  // Idle reports of the engine against the model's, in order
+  // Idle reports of the engine against the model's, in order. The loop ends
+  // on a flag rather than a break, because a Verilator build of the break
+  // form lost the count of reports taken before it.
   static task automatic idle_reports_check(string check);
     int unsigned value;
     int          session, model_ok, count;
+    bit          done;
     count = 0;
+    done = 0;
     expect_irq(check, IRQ_IDLE_REPORT, 1, "before the idle reports are read");
-    forever begin
+    while (!done) begin
       rd(R_IDLE_POP, value);
       model_ok = bng_idle_pop(session);
-      if (!value[31] && !model_ok) break;
-      if (!value[31] || !model_ok || int'(value[12:0]) != session) begin
+      if (!value[31] && !model_ok) begin
+        done = 1;
+      end else if (!value[31] || !model_ok || int'(value[12:0]) != session) begin
         fail($sformatf("[%s] idle report %0d reads %08h, model %0s session %0d", check, count, value,
                        model_ok ? "reports" : "has no report,", session));
-        break;
+        done = 1;
+      end else begin
+        count++;
       end
-      count++;
     end
+    note($sformatf("%0d idle reports read", count));
     expect_value(check, count > 0, 1, "an idle report seen");
   endtask
 

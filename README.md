@@ -88,7 +88,7 @@ The following are open.
 | Every clock on the committed seed and one other | seed 1 meets core_clk (94.08 MHz), sram_clk_int and six receive clocks, and misses link_tx_sclk (136.97 of 150), link_rx_sclk (143.31 of 150), rgmii_tx_clk (117.12 of 125), rgmii_rxc[3] (123.20) and rgmii_rxc[6] (117.21) | runs/pnr_fifth.md, commit 100be25 |
 | Hold with the clock networks | no violation on seed 1 with ideal primary clocks (worst 0.327 ns); primary network skew unknown | runs/pnr_fifth.md, commit 100be25 |
 | Core engine with the table alone at 125 MHz | 129.55 and 133.35 MHz on seeds 1 and 3, 121.64 on seed 2, seed 4 unrouted | runs/ooc_core.md, run 18, commit 8a2359a |
-| RTL line coverage, 90% per unit | 92.9% over 10 runs; table 72.9%, every other judged unit above 94% | runs/coverage.md, commit 8ec4aa9 |
+| RTL line coverage, 90% per unit | every judged unit at 90% or more in some run, but in no single merged run: 92.9% over 10 runs with the table at 72.9% (commit 8ec4aa9); the table alone 96.7% over its 27 table runs (commit a3de2f9) | runs/coverage.md sections 1 and 8 |
 | External interface budgets with the routed figures of a current commit | evaluated on the placement of commit bb40f09 only | runs/io_budget.md |
 | Configuration images of a seed that meets every clock | not made, no seed meets every clock; ecppack packed seed 1 of commit bb40f09 to 1,703,217 bytes compressed | specification section 16.2 |
 
@@ -142,11 +142,13 @@ The following are open.
    64-byte frames), and the order in which the drop count reaches the
    re-wrap ahead of the decisions is argued in specification section 14.5
    but not checked in simulation (runs/queue_full_count.md).
-8. Line coverage of the session table is 72.9% over the 10 runs of the
-   last coverage run, below the 90% bar, because only one table test was in
-   that run (runs/coverage.md). No coverage run has covered the whole list,
-   and the table tests added at commit 0e3ad74 have no coverage figure in
-   the repository.
+8. No coverage run has merged the whole list. The run of commit 8ec4aa9
+   gave 92.9% over 10 runs with the session table at 72.9%, and the table's
+   27 runs on commit a3de2f9 gave it 96.7% (runs/coverage.md sections 1 and
+   8), so each judged unit meets 90% only in a run of its own. The idle report
+   check of the new table tests lost its count in a Verilator build with a
+   `break` in its timed loop, and was rewritten to end on a flag. Other
+   loops of the bench have the same form and were not reviewed for it.
 9. The whole test list has not been run on the RTL of commit 98be5bf or
    later. The CI list, the downstream and core reset tests and
    mixed_collision_latency were run on it (doc/verification.rst section

@@ -250,3 +250,100 @@ and single branches elsewhere.
 `check_coverage.py` was seen to fail on four bad inputs before that run:
 no `results.txt`, a listed run without `coverage.dat`, a coverage file with
 an unparsed line, and a `results.txt` with an unparsed line.
+
+## 8. Table tests, commit a3de2f9
+
+The second run left the table at 72.9 %, because it held only one table
+test. This run measured the table tests of the list and the protocol-model
+cases alone, and then the five tests of `tb/tb_tests_errlog.sv`, which were
+written from the specification for the lines that the first set left. Both
+benches were built with `--coverage-line` on the RTL of commit a3de2f9:
+
+- `cov_before`, the bench of commit a3de2f9 from `git archive`;
+- `cov_after`, the bench of the working tree with `tb/tb_tests_errlog.sv`
+  and its list entries.
+
+The RTL of both is the same, so their coverage files merge. The runs shared
+three cores with other jobs (load 18 to 23 on 15 cores):
+
+    scripts/run_tb.sh --coverage --out <build>/cov_before --jobs 3 --timeout 9000 <first set>
+    scripts/run_tb.sh --coverage --out <build>/cov_after --jobs 3 --timeout 14400 <second set>
+    python3 scripts/check_coverage.py --bench <build>/cov_before
+    python3 scripts/check_coverage.py --bench <build>/cov_before --bench <build>/cov_after
+
+The first set is `fill_buckets`, `age_scan_race`, `relocating_inserts`,
+`downstream_moves`, `core_reset_during_insert`, `stale_invalidation`,
+`uncorrectable_error`, `correctable_error`, `error_log_pops`, `table_stages`
+and the twelve `murphi:` cases, 22 runs, all of which passed in 1 to 4,405 s
+each. The second set and its verdicts are listed below.
+
+| Run                     | Verdict | Wall time | First failing check |
+|-------------------------|---------|----------:|---------------------|
+| error_log_overflow      | pass    | 3,766 s   |                     |
+| table_repairs_and_moves | pass    | 2,486 s   |                     |
+| error_log_parity_fill   | fail    | 2,620 s   | ERRLOG_OVERFLOWS 1 after 512 map parity errors into the empty log |
+| fetch_ecc_errors        | fail    | 1,016 s   | slot not scrubbed after a fetch of a correctable slot |
+| table_read_bad_map      | fail    | 407 s     | TBL_MAP 0 after TABLE_READ of the map word 4000 |
+
+The table unit's line coverage from `check_coverage.py` is given below. The
+other units are not compared, because only table tests ran.
+
+| Runs merged                 | Covered | Lines | Share  |
+|-----------------------------|--------:|------:|-------:|
+| first set (22)              | 801     | 855   | 93.7 % |
+| second set alone (5)        | 820     | 855   | 95.9 % |
+| both (27)                   | 827     | 855   | 96.7 % |
+
+The second set covers the BAD_ARGUMENT status, a delete that finds nothing,
+TABLE_READ of a map word that is invalid or fails parity, an insert of two
+moves, a queued invalidation held back by a full log, the scanner's read of
+the slot that a map word names, its duplicate removal and map repair with
+their log entries, and its scrub of a valid entry. The 28 lines still
+uncovered are listed below.
+
+| File | Lines | Reason |
+|------|------:|--------|
+| table/table_pkg.sv | 22 | functions that build constants during elaboration, never run |
+| table/table_engine.sv | 689 | the engine's own clamp of SCAN_INTERVAL 1 to 15 to 16, which the core engine already makes, so it never sees those values |
+| table/table_engine.sv | 768, 1282 | default branches of the log kind and of the state |
+| table/table_engine.sv | 998-999 | a search node whose slot no longer holds an entry when it is expanded, which cannot happen while the engine runs one command at a time |
+| table/session_table.sv | 624 | default branch of the port-B target |
+
+Three of the new tests fail against the RTL, and are listed in
+`tests/known_misses.txt`. The engine takes only 511 map parity entries, so
+the 512th parity error into an empty log is counted in ERRLOG_OVERFLOWS
+(specification section 8.3). A fetch of a slot with a single or a double
+error has the slot neither scrubbed nor invalidated (sections 8.3 and 9.4).
+TBL_MAP reads zero after a TABLE_READ that finds the map word unusable
+(section 9.3). `error_log_overflow` therefore fills the log with 511 parity
+entries and a scanner invalidation, and takes its queued invalidation from a
+lookup.
+
+After the coverage run the idle report check of `error_log_overflow` and
+`table_repairs_and_moves` was rewritten to end its loop on a flag. An
+earlier build of the test with a `break` in that loop lost the count of the
+three reports it had read and failed, although every report matched the
+model. The stimulus did not change, so the coverage figures stand. The five
+tests were then run without coverage on the final tree (seed 1, on a lightly
+loaded machine) with the verdicts of the table above, in 80 to 1,094 s for
+474 to 4,353 µs of engine time.
+
+Each check of the five tests has a name, and `+PLANT_ERRLOG=all` inverts
+bit 0 of every expected value. Run so, on the bench without coverage, each
+test reported the planted checks that still passed. The counts are below.
+Every check that was not caught fails on the RTL in the run without a plant,
+where the planted value is the RTL's own. The runs of the first two tests
+are from the final tree, the other three from the bench before the rewrite
+of the idle report check, which they do not use.
+
+| Run                     | Checks | Caught | Not caught, failing on the RTL |
+|-------------------------|-------:|-------:|--------------------------------|
+| error_log_overflow      | 43     | 43     |                                |
+| table_repairs_and_moves | 29     | 29     |                                |
+| error_log_parity_fill   | 5      | 4      | capacity_overflows             |
+| fetch_ecc_errors        | 8      | 4      | fetch_corrected, fetch_irq_corrected, fetch_uncorrectable, fetch_irq_uncorrectable |
+| table_read_bad_map      | 8      | 8      |                                |
+
+The bench prints 40 error lines at most, so the planted run of
+`error_log_overflow` printed the first 40 of its 43 failures, and its
+count of caught checks comes from the test's own summary note.
