@@ -83,8 +83,11 @@ module port_tx_engine
   // synchronised strobe arrives here two or more cycles later, so every bit
   // is stable when it is loaded. Strobes are host writes, microseconds apart.
   logic        config_pending;
+  logic        config_load;
   logic [47:0] gateway_mac;
   logic [15:0] outer_tpid;
+
+  assign config_load = config_pending && !config_pulse && state == ENGINE_IDLE;
 
   always_ff @(posedge clk or negedge board_rst_n) begin
     if (!board_rst_n) begin
@@ -93,7 +96,7 @@ module port_tx_engine
       outer_tpid     <= 16'h88A8;
     end else if (config_pulse) begin
       config_pending <= 1'b1;
-    end else if (config_pending && state == ENGINE_IDLE) begin
+    end else if (config_load) begin
       config_pending <= 1'b0;
       gateway_mac    <= held_gateway_mac;
       outer_tpid     <= held_outer_tpid;
