@@ -288,9 +288,11 @@ Bit  Name                Kind      Set when
 12   INJECT_ERROR        event     a staging write or INJ_END while a copy runs, or a bad length
 13   LINK_UP             event     the link receiver becomes aligned and the peer reports aligned
 14   LINK_DOWN           event     the link leaves the aligned state
-15   LINK_ERROR          event     a link frame CRC-32 error or a control word CRC-8 error
+15   LINK_ERROR          event     a link frame dropped for CRC-32, header type or length, or a
+                                   control word CRC-8 error
 16   CLOCK_LOST          event     a monitored clock is declared missing or a PLL loses lock
-17   CLOCK_BACK          event     a missing clock is declared present again
+17   CLOCK_BACK          event     a missing clock is declared present again, or a watched
+                                   clock for the first time after the board reset
 18   RESET_DONE          event     a requested reset is asserted, or a release completes
 19   DRAIN_TIMEOUT       event     a domain did not drain within DRAIN_TIMEOUT
 20   ACCESS_ERROR        event     a core-window access while the core is in reset, a
@@ -310,10 +312,12 @@ cleared by a write of any value (RC).
 ======= =================== ======================================================
 Offset  Name                Counts
 ======= =================== ======================================================
-0       RX_GOOD             received frames that passed the MAC checks
+0       RX_GOOD             received frames that passed the MAC checks and were written
+                            into the RX buffer
 1       RX_ERRORS           received frames dropped for a bad FCS or RX_ER
 2       RX_LENGTH_ERRORS    received frames shorter than 64 or longer than 1,526 bytes
-3       RX_OVERFLOW         received frames dropped because the RX buffer was full
+3       RX_OVERFLOW         received frames that passed the MAC checks and were dropped
+                            because the RX buffer was full
 4       TX_FRAMES           frames sent from the TX buffer
 5       TX_UNPAIRED         downstream frames dropped without a decision, except the
                             frames whose descriptors a full descriptor queue dropped
@@ -342,7 +346,8 @@ Address  Name              Access Reset        Fields
                                                TX reset, per port)
 0x0201   LINK_CRC_ERRORS   RC     0x00000000   link frames dropped for CRC-32, header type or length
 0x0202   LINK_CW_ERRORS    RC     0x00000000   control words failing CRC-8
-0x0203   LINK_REALIGNS     RC     0x00000000   entries into training after the first alignment
+0x0203   LINK_REALIGNS     RC     0x00000000   losses of alignment of the link receiver after its
+                                               first alignment, a link RX reset included
 ======== ================= ====== ============ =====================================================
 
 4.6 Punt Queue
@@ -512,7 +517,8 @@ Address  Name            Access Reset        Fields
 
 A write to GW_MAC_LO alone changes nothing at the ports. The ports capture
 both halves together when GW_MAC_HI is written, so no frame carries half an
-old and half a new address.
+old and half a new address. The first byte of the source address on the wire
+is GW_MAC bits 47:40.
 
 4.11 Table Error Counters
 -------------------------
@@ -539,7 +545,9 @@ parity error can be lost (engine specification, section 8.3).
 
 The host manages the table through the command registers below. The
 argument registers are written first, then TBL_OP starts the command, and
-TBL_STATUS shows its result. TABLE_DONE is set when it completes.
+TBL_STATUS shows its result. TABLE_DONE is set when it completes. The codes
+of table_status_t are 0 OK, 1 TABLE_FULL, 2 DUPLICATE, 3 SESSION_USED,
+4 NOT_FOUND and 5 BAD_ARGUMENT.
 
 ======== =============== ====== ============ ======================================================
 Address  Name            Access Reset        Fields
@@ -619,8 +627,8 @@ session field is zero where it is not known.
 ====== ================================================================
 Kind   Entry
 ====== ================================================================
-1      uncorrectable entry at the location, invalidated
-2      reverse-map parity error for the session, seen by a fetch
+1      uncorrectable entry at the location, invalidated, with session zero
+2      reverse-map parity error for the session, seen by a fetch, with location zero
 3      reverse-map entry of the session repaired to point at the location
 4      duplicate entry of the session at the location, invalidated
 ====== ================================================================

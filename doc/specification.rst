@@ -615,9 +615,10 @@ described in the Session Table Protocol Models, section 4.
 The maintenance engine runs one operation at a time on port B: queued scrubs
 and invalidations first, then a host command, then a scanner step when one is
 due. A host command always runs to its end, which is the command boundary at
-which a core reset may assert. Its own reads of candidates handle errors as
-lookups do, except that a slot with an uncorrectable error is neither free
-nor moved during an insert.
+which a core reset may assert. Its own reads of candidates use the corrected
+entry and take an uncorrectable slot as holding no key, and they queue no
+scrub or invalidation. Lookups and the scanner repair those slots. During an
+insert an uncorrectable slot is neither free nor moved.
 
 9.1 Insert
 ----------
@@ -635,12 +636,14 @@ whose corrected entry is not valid.
 If no candidate is free, a breadth-first search runs over occupied slots. The
 queue starts with the eight candidates in that order. Expanding a node, an
 entry e in bank b, visits for every other bank b' in ascending order the
-bucket h\ :sub:`b'`\ (e.key), slot 0 and then slot 1. A free slot ends the
-search with a path. An occupied slot is pushed unless it already lies on that
-node's own path to the root. At most 512 nodes (the eight candidates
-included) are pushed in all, and a path holds at most four moves, so nodes
-that already carry four moves are not expanded. Over either limit the status
-is TABLE_FULL and nothing has been written.
+bucket h\ :sub:`b'`\ (e.key), slot 0 and then slot 1. An occupied slot that
+already lies on that node's own path to the root is never pushed. A candidate
+is a node of one move, and a slot visited from a node of k moves is a node of
+k + 1. Every node taken from the queue is expanded, and a free slot ends the
+search with the moves of the node it was visited from. An occupied slot is
+pushed only while its node has fewer than four moves and fewer than 512 nodes,
+the candidates included, have been pushed. The search ends with TABLE_FULL,
+having written nothing, when the queue is empty.
 
 The moves run from the free end backwards. Each moved entry is written to its
 new slot with its age mark set, then its reverse-map word is rewritten to
@@ -676,8 +679,8 @@ An uncorrectable error that is invalidated leaves the session's reverse-map
 word pointing at the now empty slot, because the session index in the damaged
 word cannot be trusted. Downstream frames of that session are then dropped as
 FETCH_MISS, and a new insert of the session reports SESSION_USED. The host
-restores the session from the error log entry by clearing the map word with
-TABLE_MAP_WRITE and inserting the session again.
+restores the session whose entry was at the logged location by clearing its
+map word with TABLE_MAP_WRITE and inserting the session again.
 
 A map word that fails parity also makes an insert of its session report
 SESSION_USED. If the session still has an entry, the scanner repairs the word
@@ -734,7 +737,8 @@ following.
   is invalid or names a slot that does not hold a valid entry of this session,
   it is rewritten to name this slot (log kind 3, REPAIR). If it names another
   slot that holds a valid entry of the same session, this entry is a duplicate
-  and is invalidated with its mark cleared (log kind 4, REPAIR).
+  and is invalidated with its mark cleared (log kind 4, REPAIR). A duplicate
+  that is invalidated is not reported idle.
 - An ECC error in the slot is handled as a queued scrub or invalidation
   (section 9.4) in the same step.
 
@@ -836,7 +840,9 @@ the format of section 5.9. Every forwarded frame adds one packet and its
 length in bytes, the L2 frame length on the port with the FCS (the received
 length upstream and max(64, payload length + 34) downstream). Packets wrap at
 2\ :sup:`32` and bytes at 2\ :sup:`40`. Dropped and punted frames are not
-counted in the records.
+counted in the records. A frame is counted when the core decides to forward
+it, so an upstream frame that a link TX reset later drops in the aggregator
+stays in its record.
 
 An update reads both words and writes both back, four SRAM accesses. The SRAM
 returns read data two cycles after the address (an assumed figure, given with
@@ -902,8 +908,9 @@ when the request has passed its two-flop synchronizer and returns the
 toggle, and the core side holds no further value until the return has been
 seen. A value written while an earlier one is still crossing is carried
 after that one, so of several writes in close succession only the last is
-certain to be used. The copy survives a link TX and a core reset and is set
-to 128 by the board reset.
+certain to be used. The copy keeps its value across a link TX reset. A core
+reset returns SNAP_LENGTH to 128 and the copy follows it, and the board reset
+sets both to 128.
 
 The aggregator takes the snap length of a punt when it accepts the frame
 from the RX buffer, and the punt keeps that length to its end, so its
@@ -968,8 +975,9 @@ frame only. The control word before a frame's first burst has sof set, and
 the control word after its last burst has eof set with eof_bytes and the
 frame's CRC-32, so one control word can close one frame and open the next.
 An IDLE control word (burst_len 0) is sent when there is no data, so at most
-33 words pass between two control words. XOFF and aligned ride in every
-control word.
+33 words pass between two control words. IDLE words may come between the
+bursts of a frame, which stays open. XOFF and aligned ride in every control
+word.
 
 A control word is malformed if it is a BURST with burst_len 0 or above 32,
 an IDLE with burst_len above 0, or of type TRAIN or 3 without being a
@@ -1518,9 +1526,10 @@ core         Stops taking descriptors and host commands, finishes the current co
              receiver drops downstream frames (TX_BUFFER_DROPS). Every other domain
              runs on.
 port RX p    Stops taking frames, finishes the frame being received, then resets. A
-             frame cut by a missing clock is discarded, and the write pointer restarts from
-             the last committed frame. Committed frames and their descriptors are kept and
-             are read out normally. Other ports are not affected.
+             frame cut by a missing clock is discarded and counted in no counter. The
+             write pointer restarts from the last committed frame. Committed frames and
+             their descriptors are kept and are read out normally. Other ports are not
+             affected.
 port TX p    Sends XOFF for the port and makes its TX buffer refuse new frames
              (TX_BUFFER_DROPS) from the request until the release. The drain sends every
              frame of the TX buffer whose decision arrives, then the reset asserts. Frames
