@@ -7,8 +7,8 @@ BUILD       := build
 RTL_FILES   := rtl/files.f
 RTL_SOURCES  = $(shell cat $(RTL_FILES) 2>/dev/null)
 
-.PHONY: all ci lint constraints model-lib model-test sim synth pack ooc pnr unit \
-        bitstream model faults faults-top full icarus coverage netlist-smoke sim-full clean FORCE
+.PHONY: all ci lint constraints judge-test model-lib model-test sim synth pack ooc pnr unit \
+        bitstream model faults faults-top full icarus coverage judge netlist-smoke sim-full clean FORCE
 
 all: ci
 
@@ -16,7 +16,7 @@ all: ci
 # CI set
 # ============================================================================
 
-ci: lint constraints model-test sim synth pack faults
+ci: lint constraints judge-test model-test sim synth pack faults
 
 lint:
 	scripts/lint.sh
@@ -25,6 +25,9 @@ constraints:
 	python3 scripts/gen_lpf.py --check
 	python3 scripts/gen_hash.py --check
 	scripts/test_check_constraints.sh
+
+judge-test:
+	scripts/test_judge_results.sh
 
 model-lib:
 	$(MAKE) -C model
@@ -89,8 +92,15 @@ pnr: $(BUILD)/pnr/done
 bitstream: pnr
 	flow/bitstream.sh
 
+# Whole testbench list of the release, its output folder and the known misses
+RELEASE_LIST  := all
+RELEASE_BENCH := $(BUILD)/tb
+KNOWN_MISSES  := tests/known_misses.txt
+
 sim-full: model-lib
-	scripts/run_tb.sh --out $(BUILD)/full full
+	rm -f $(BUILD)/full/results.txt
+	scripts/run_tb.sh --out $(BUILD)/full full || true
+	python3 scripts/judge_results.py --known-misses $(KNOWN_MISSES) --run full $(BUILD)/full/results.txt
 
 icarus:
 	scripts/run_icarus_smoke.sh
@@ -99,11 +109,16 @@ icarus:
 faults-top:
 	scripts/plant_faults.py run --set top --jobs 2
 
-# Failing runs still leave coverage data. Their verdicts are printed by the
-# coverage check and are not judged here.
+# Failing runs still leave coverage data, so the status of the runs is left
+# to the judge target, which reads the same results.
 coverage: model-lib
-	scripts/run_tb.sh --coverage all || true
-	python3 scripts/check_coverage.py
+	rm -f $(RELEASE_BENCH)/results.txt
+	scripts/run_tb.sh --out $(RELEASE_BENCH) --coverage --timeout 14400 $(RELEASE_LIST) || true
+	python3 scripts/check_coverage.py --bench $(RELEASE_BENCH)
+
+judge:
+	python3 scripts/judge_results.py --known-misses $(KNOWN_MISSES) \
+	  --run "$(RELEASE_LIST)" $(RELEASE_BENCH)/results.txt
 
 netlist-smoke: synth
 	scripts/run_netlist_smoke.sh
@@ -113,8 +128,8 @@ netlist-smoke: synth
 # would otherwise be run again.
 full:
 	@rm -rf $(BUILD)/release
-	@for step in lint constraints model-test unit sim sim-full coverage icarus faults-top \
-	    netlist-smoke pnr; do \
+	@for step in lint constraints model-test unit sim sim-full coverage judge icarus \
+	    faults-top netlist-smoke pnr; do \
 	  scripts/release_summary.sh --step $$step $(MAKE) --no-print-directory $$step; \
 	done
 	@scripts/release_summary.sh --step bitstream flow/bitstream.sh

@@ -26,8 +26,10 @@ constraints    ``make constraints``                   LPF and hash package match
 model-test     ``make model-test``                    every model unit test passes
 unit           ``make unit``                          the port smoke, table clear, descriptor queue and link refusal benches pass
 sim            ``make sim``                           CI list judged against ``tests/known_misses.txt``
-sim-full       ``make sim-full``                      the 10 ms run passes
-coverage       ``make coverage``                      merged RTL line coverage of every listed run is 90 % or more
+sim-full       ``make sim-full``                      the 10 ms run (``full``) judged against ``tests/known_misses.txt``
+coverage       ``make coverage``                      merged RTL line coverage of the whole list is 90 % or more
+judge          ``make judge``                         the whole list's coverage runs judged against
+                                                      ``tests/known_misses.txt`` (section 5.1)
 icarus         ``make icarus``                        the planted unknown is caught, then the clean run passes
 faults-top     ``make faults-top``                    every active row of the top set is caught
 netlist-smoke  ``make netlist-smoke``                 ``netlist_smoke`` passes on the synthesized netlist
@@ -241,16 +243,61 @@ per-endpoint figures.
 5  Simulation Steps
 ===================
 
-5.1  Coverage
--------------
+5.1  Whole Test List
+--------------------
 
-``make coverage`` runs every test of ``scripts/run_tb.sh all`` with
-``--coverage``. ``scripts/check_coverage.py`` then merges the coverage data of
-the runs in ``build/tb/results.txt`` with ``verilator_coverage``, writes an
-lcov file and counts the RTL lines under ``rtl/`` with at least one hit. The
-step fails below 90 % or when no data exists. The verdicts of the runs are
-printed and not judged here. On one coverage run of ``ci_cw_error`` the check
-reported 78.7 % and failed, as it must.
+``make coverage`` runs every test of ``scripts/run_tb.sh all`` once, with
+``--coverage`` and a wall-clock limit of 14,400 s for each run, because the
+longest runs need more than the default 3,600 s under coverage.
+``scripts/check_coverage.py`` then merges the coverage data of the runs in
+``build/tb/results.txt`` with ``verilator_coverage``, writes an lcov file and
+counts the RTL lines under ``rtl/`` with at least one hit. The step fails
+below 90 % or when no data exists. A failing run still counts, as its lines
+were executed. On one coverage run of ``ci_cw_error`` the check reported
+78.7 % and failed, as it must.
+
+The verdicts of the same runs are judged by ``make judge``. Line coverage adds
+counters to the simulation and leaves the logic of the engine and the bench as
+it is, so the whole list is not run a second time without it. The CI list
+(``make sim``) and the 10 ms run (``make sim-full``) are judged in the same way
+on builds without coverage.
+
+``scripts/judge_results.py`` expands each list with the list section of
+``scripts/run_tb.sh`` itself and reads the verdicts from the run's
+``results.txt``. A listed test that fails is printed with its reason and is
+accepted. The judgement fails in the cases listed below.
+
+===============================================  ==================================================
+Case                                             Note
+===============================================  ==================================================
+a test fails and is not listed                   a wall-clock limit, a crash and a missing SUMMARY
+                                                 line are failures of the run script
+a listed test passes                             the list follows the RTL
+a test of the list has no result                 the run did not start or the script stopped
+a line of ``results.txt`` does not parse         a second result of one test and a result of a
+                                                 test outside the list fail too
+a listed test is in no list of the run script    ``ci``, ``all`` and ``full`` are searched, so the
+                                                 list holds no renamed or removed test
+a listed test has no reason
+no ``results.txt``
+===============================================  ==================================================
+
+``make coverage`` and ``make sim-full`` remove the old ``results.txt`` before
+their runs, so a run script that stops before its runs leaves no file.
+For tests of the judgement only, ``RELEASE_LIST`` and ``RELEASE_BENCH`` name
+another list and output folder for ``make coverage`` and ``make judge``, and
+``KNOWN_MISSES`` another known-miss file for ``make judge`` and ``make
+sim-full``.
+
+``scripts/test_judge_results.sh`` (``make judge-test``, part of CI) shows the
+judgement passing on good results of a short list, of the whole list and of
+the 10 ms run, and failing on every case of the table.
+
+The recipes of ``make coverage`` and ``make judge`` were run on a short list
+of ``selftest``, ``table_stages`` and the scripts ``two_sessions.txt`` and
+``planted_byte.txt``. The judgement failed on the planted byte of the last,
+passed with that script listed as a known miss, and failed again with
+``two_sessions.txt`` listed as well.
 
 5.2  Four-State Run
 -------------------

@@ -8,8 +8,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/release
 cd "$root"
 
-steps="lint constraints model-test unit sim sim-full coverage icarus faults-top netlist-smoke pnr bitstream
-  checks crossings hold"
+steps="lint constraints model-test unit sim sim-full coverage judge icarus faults-top netlist-smoke pnr
+  bitstream checks crossings hold"
 
 # ============================================================================
 # Record one step: --step NAME COMMAND...
@@ -57,7 +57,8 @@ for step in $steps; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  line=$(grep -v '^\s*$' "$out/$step.log" | tail -n 1 | cut -c1-90)
+  # Last line of the step's own report, not make's error line
+  line=$(grep -v -e '^\s*$' -e '^make\(\[[0-9]*\]\)\?: \*\*\*' "$out/$step.log" | tail -n 1 | cut -c1-90)
   printf '%-14s %-8s %8s  %s\n' "$step" "$result" "$seconds" "$line"
 done
 

@@ -12,4 +12,4 @@ out=${TB_OUT:-build/tb}
 # passes fails the run, so the list is kept honest. Anything else that does
 # not pass, or has no result, fails the run.
 scripts/run_tb.sh --out "$out" --jobs 8 --timeout 1800 "$@" ci
-python3 scripts/judge_results.py "$out/results.txt" tests/known_misses.txt
+python3 scripts/judge_results.py --known-misses tests/known_misses.txt --run ci "$out/results.txt"
