@@ -271,9 +271,37 @@ level, toggle, reset     into a 150 MHz clock                6.667 ns
 
 A toggle synchronizer needs at least three destination cycles between source
 events. The fastest event source is one frame per port at 64 bytes, every
-672 ns, against 32 ns for three core cycles. Configuration that crosses
-(crossing 15) is held stable by the core from one load toggle until the
-destination acknowledges it.
+672 ns, against 32 ns for three core cycles.
+
+Configuration (crossing 15) is held in the core and sampled by the destination
+under one of two rules. The snap length is held until the link side's
+acknowledge has returned (Specification, section 12.2), so its load may wait.
+The re-wrap settings have no acknowledge. Each port unit loads its held copy
+on the strobe and toggles one core cycle later, and ``port_tx_engine`` samples
+the copy into ``rgmii_tx_clk`` registers in the cycle of the synchronised pulse
+(``config_load``) and on no other condition. A frame reads that local copy
+whole when its header is loaded, so every frame carries all old or all new
+values. The sample must come before the held copy changes again. Its latest
+time after the core edge that launches the toggle is derived below.
+
+==============================================================  =======
+Step                                                            Latest
+==============================================================  =======
+toggle reaches the first stage (the routed bound above)         8.0 ns
+first ``rgmii_tx_clk`` edge that is certain to see it           16.0 ns
+second stage changes, the pulse is asserted                     24.0 ns
+the pulse cycle ends and the copy is sampled                    32.0 ns
+==============================================================  =======
+
+The host unit keeps strobes ``CONFIG_STROBE_GAP`` = 9 core cycles apart, so
+the held copy next changes 8 core cycles (85.3 ns) after the toggle is
+launched, 53.3 ns after the latest sample. The sample also needs the first
+stage's setup time, so a gap of 4 cycles (32.0 ns) leaves no margin, and the
+host unit fails elaboration below ``CONFIG_STROBE_GAP_MIN`` = 5 and reports
+any closer pair of strobes in simulation. The earliest sample is two
+``rgmii_tx_clk`` cycles after the toggle, when the copy has been stable for
+26.7 ns, against the 8.0 ns bound that the crossing report checks on the held
+data.
 
 6  Resets
 =========

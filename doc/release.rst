@@ -125,13 +125,28 @@ bus         first stages of one ``cdc_sync`` of several bits            smaller 
 level       first stage of a one-bit ``cdc_sync``                       capture period
 pulse       first stage of the ``cdc_sync`` inside ``cdc_pulse``        capture period
 reset       asynchronous reset of a ``reset_sync`` stage                capture period
-held        a register loaded under an enable that comes from a         capture period
-            synchronizer of the same launch clock, directly or
-            through at most two local registers
+held        a register loaded under an enable in which every local      capture period
+            register is a synchronizer stage of the launch clock or is
+            fed only by such stages through at most two registers
+handshake   a register with the net attribute ``cdc_acknowledged``,     capture period
+            loaded under an enable that a synchronizer of the launch
+            clock reaches through at most two local registers
 fifo data   capture of the distributed RAM of an ``async_fifo``         none
 ram         a block RAM written on one clock and read on another        none
 pin, async  first stage of ``cdc_sync`` fed by a pin or a PLL lock      none
 ==========  ==========================================================  ===============
+
+The source of held data keeps its value for a fixed time after each toggle,
+so the destination must load it within a fixed number of cycles of the
+synchronizer. A register that appears in its own enable is taken as its load
+multiplexer. Any other register in the enable that feeds itself, or that is a
+state, a pending flag or a reset copy, can hold the load off without limit,
+and the crossing fails unless the destination register is declared
+acknowledged. The attribute states that the source holds the value until the
+destination's acknowledge has returned, which the report cannot see. Only
+the snap length (``link.tx_core.snap_current``) carries it. The register also
+needs ``keep``, because synthesis can drop its name and the attribute with
+it, and the crossing then fails.
 
 Every ``cdc_sync`` first stage must be fed straight from one register of one
 clock and must drive exactly one second stage. Logic ahead of the first stage,
@@ -143,9 +158,7 @@ and they fail when captured on another clock. Control inputs of DELAYF,
 CLKDIVF, ECLKSYNCB and the PLLs are listed and not judged.
 
 Note that a bus crossing is bounded as a Gray pointer, but the report cannot
-see whether the bits are Gray coded or held. The snap length crosses as a
-held value under a toggle handshake (``link.tx_core.snap_request_sync`` and
-``snap_acknowledge_sync``), which the report lists as held data.
+see whether the bits are Gray coded or held.
 
 3.2  Routed Delays
 ------------------
@@ -187,7 +200,11 @@ designs of ``tests/cases/crossing``. The report passes on ``good.sv`` with and
 without per-endpoint figures, and fails on an unsynchronized hand-written
 netlist, on logic ahead of a synchronizer, on routed delays above a bound, on a
 pin missing from the interface list, on a report from another design and on a
-missing report.
+missing report. Of two netlist-only cases of held data, the report fails a
+load that a toggle-set pending flag holds until a local busy flop clears
+(``held_pending.sv``). It passes a request and acknowledge handshake
+(``held_acknowledged.sv``), and fails the same design built without the
+attribute.
 
 4  Hold
 =======

@@ -16,6 +16,11 @@ LIBRARY = ("cdc_sync", "reset_sync", "cdc_pulse", "async_fifo")
 # Local register stages allowed between a synchronizer and a held-data enable
 QUALIFIER_DEPTH = 2
 
+# Net attribute of a register loaded under a handshake whose source holds
+# the value until the destination's acknowledge has returned
+ACKNOWLEDGED = "cdc_acknowledged"
+TRUE_VALUES = ("true", "1", 1, "00000000000000000000000000000001")
+
 # Sources without a launch clock
 UNCLOCKED = ("pin", "pll", "flag", "clock")
 
@@ -173,11 +178,14 @@ class Netlist:
     # Names and attributes of bits
     def bit_names(self):
         self.async_reg_instances = set()
+        self.acknowledged_bits = set()
         self.hdl = {}
         for name, info in self.netnames.items():
             attributes = info.get("attributes", {})
-            if attributes.get("async_reg") in ("true", "1", 1, "00000000000000000000000000000001"):
+            if attributes.get("async_reg") in TRUE_VALUES:
                 self.async_reg_instances.add(name.rsplit(".", 1)[0] if "." in name else self.top)
+            if attributes.get(ACKNOWLEDGED) in TRUE_VALUES:
+                self.acknowledged_bits |= {bit for bit in info["bits"] if isinstance(bit, int)}
             if "hdlname" in attributes and not info.get("hide_name"):
                 for bit in info["bits"]:
                     if isinstance(bit, int):
@@ -239,6 +247,13 @@ class Netlist:
         trimmed = re.sub(r"_(TRELLIS_FF|LUT4|CCU2C).*$", "", name)
         trimmed = re.sub(r"(\.\d+)+$", "", trimmed)
         return trimmed.rsplit(".", 1)[0] if "." in trimmed else self.top
+
+    # A mapped flop's name can come from the gate it feeds, so its source
+    # line is given as well
+    def label(self, name):
+        source = self.cells[name].get("attributes", {}).get("src", "").split("|")[0]
+        source = re.sub(r"\.\d+(-\d+\.\d+)?$", "", source)
+        return f"{name} ({Path(source).name})" if source else name
 
     # The memory of a library FIFO sits in a generate block of its instance
     def ram_instance(self, name):
@@ -382,6 +397,7 @@ class Classifier:
         self.cones = cones
         self.fifo_instances = set()
         self.qualifiers = {}
+        self.prompt = {}
         for name, cell in netlist.cells.items():
             if cell["type"] == "TRELLIS_FF" and netlist.library_cell(name) == "async_fifo":
                 self.fifo_instances.add(netlist.instance(name))
@@ -428,6 +444,44 @@ class Classifier:
                             result |= self.qualifier_origins(flop, depth - 1)
         self.qualifiers[key] = frozenset(result)
         return self.qualifiers[key]
+
+    # A flop that passes a synchronizer output on within a fixed number of
+    # cycles is a cdc_sync stage, or a flop fed only by such flops through
+    # at most `depth` stages. The result is the clocks whose synchronizers
+    # reach it, or None with the first flop that can wait (one that feeds
+    # itself, a state, a reset copy).
+    def prompt_origins(self, name, depth=QUALIFIER_DEPTH):
+        key = (name, depth)
+        if key in self.prompt:
+            return self.prompt[key]
+        netlist = self.netlist
+        self.prompt[key] = (None, name)
+        if self.is_sync_flop(name) and netlist.library_cell(name) == "cdc_sync":
+            self.prompt[key] = (self.sync_origins(name), None)
+            return self.prompt[key]
+        if depth == 0 or self.is_sync_flop(name) or netlist.cells[name]["type"] != "TRELLIS_FF":
+            return self.prompt[key]
+        clock = netlist.domain[(name, "CLK")]
+        result = set()
+        for pin in ("DI", "CE"):
+            for bit in netlist.cells[name]["connections"].get(pin, []):
+                if not isinstance(bit, int):
+                    continue
+                flops = self.cones.local_flops(bit, clock)
+                if name in flops:
+                    return self.prompt[key]
+                for flop in sorted(flops):
+                    origins, waiting = self.prompt_origins(flop, depth - 1)
+                    if origins is None:
+                        self.prompt[key] = (None, waiting)
+                        return self.prompt[key]
+                    result |= origins
+        self.prompt[key] = (frozenset(result), None)
+        return self.prompt[key]
+
+    def is_acknowledged(self, name):
+        bits = self.netlist.cells[name]["connections"].get("Q", [])
+        return bool(bits) and bits[0] in self.netlist.acknowledged_bits
 
     # The captured bit and the enables of its cell
     def enable_bits(self, name, pin, bit):
@@ -488,12 +542,31 @@ class Classifier:
                 netlist.ram_instance(element) in self.fifo_instances for _, _, element in sources):
             return "fifo data", None
 
+        # Held data. The register itself is left out of its enable, where it
+        # appears as the hold path of a load multiplexer.
         if kinds <= {"ff", "ram"}:
             guarded = set()
+            prompt = set()
+            waiting = []
             for enable in self.enable_bits(name, pin, bit):
                 for flop in self.cones.local_flops(enable, clock):
                     guarded |= self.qualifier_origins(flop)
+                    if flop == name:
+                        continue
+                    found, blocker = self.prompt_origins(flop)
+                    if found is None:
+                        waiting.append(blocker)
+                    elif not found <= origins:
+                        waiting.append(flop)
+                    else:
+                        prompt |= found
             if origins <= guarded:
+                if netlist.cells[name]["type"] == "TRELLIS_FF" and self.is_acknowledged(name):
+                    return "handshake", None
+                if waiting or not origins <= prompt:
+                    blocker = netlist.label(min(waiting)) if waiting else "a flop without a synchronizer"
+                    return "held", (f"the load can wait on {blocker}, longer than the source "
+                                    f"holds its value, and the register is not {ACKNOWLEDGED}")
                 return "held", None
         return "none", "no synchronizer"
 

@@ -57,6 +57,21 @@ yosys -q -l "$work/logic_ahead_synth.log" -p "
   synth_ecp5 -nowidelut -top crossing_logic_ahead -json $work/logic_ahead.json" ||
   fail "synthesis of logic_ahead.sv"
 
+yosys -q -l "$work/held_pending_synth.log" -p "
+  read_slang $library $cases/held_pending.sv --top crossing_held_pending
+  synth_ecp5 -nowidelut -top crossing_held_pending -json $work/held_pending.json" ||
+  fail "synthesis of held_pending.sv"
+
+yosys -q -l "$work/held_acknowledged_synth.log" -p "
+  read_slang $library $cases/held_acknowledged.sv --top crossing_held_acknowledged
+  synth_ecp5 -nowidelut -top crossing_held_acknowledged -json $work/held_acknowledged.json" ||
+  fail "synthesis of held_acknowledged.sv"
+
+yosys -q -l "$work/held_undeclared_synth.log" -p "
+  read_slang -D UNDECLARED $library $cases/held_acknowledged.sv --top crossing_held_acknowledged
+  synth_ecp5 -nowidelut -top crossing_held_acknowledged -json $work/held_undeclared.json" ||
+  fail "synthesis of held_acknowledged.sv without the attribute"
+
 yosys -q -l "$work/unsynchronized_read.log" -p "
   read_verilog -lib $cells
   read_verilog $cases/unsynchronized.v
@@ -115,6 +130,10 @@ expect logic_ahead "logic between the source and the first stage" $check \
 expect pair_unmatched "netlist shows no crossing there" $check --netlist "$work/logic_ahead.json" \
   --report "$work/good_report.json" --interface first=clk_a --interface second=clk_a
 expect pin_unlisted "data_in -> " $check --netlist "$work/good.json" --netlist-only
+held="--netlist-only --interface load=clk_a --interface setting=clk_a --interface busy=clk_b"
+expect held_pending "the load can wait on" $check --netlist "$work/held_pending.json" $held
+expect held_acknowledged PASS $check --netlist "$work/held_acknowledged.json" $held
+expect held_undeclared "the load can wait on" $check --netlist "$work/held_undeclared.json" $held
 expect report_missing "No such file" $check --netlist "$work/good.json" --report "$work/absent.json" $pins
 expect no_report_given "give --report" $check --netlist "$work/good.json" $pins
 

@@ -662,8 +662,16 @@ module host_unit
   assign command_busy_error = local_write && (access_address == ADDR_MDIO_CMD && mdio_busy ||
                                               access_address == ADDR_FLASH_TX && flash_busy);
 
-  logic config_pending;
-  logic [2:0] config_spacing;
+  // A port samples its held copy of the settings up to just over four core
+  // cycles after the copy is loaded, and the next strobe loads it again, so
+  // strobes must be at least five cycles apart (Clock and Reset Plan,
+  // section 5).
+  localparam int CONFIG_STROBE_GAP     = 9;
+  localparam int CONFIG_STROBE_GAP_MIN = 5;
+  localparam int SPACING_W             = $clog2(CONFIG_STROBE_GAP);
+
+  logic                 config_pending;
+  logic [SPACING_W-1:0] config_spacing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -710,18 +718,37 @@ module host_unit
     end
   end
 
-  // The ports cross the strobe with a toggle, so strobes are kept eight
-  // cycles apart and two writes in a row give one strobe of the newer values.
+  // Strobes are CONFIG_STROBE_GAP cycles apart, and two writes in a row give
+  // one strobe of the newer values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_strobe     <= 1'b0;
       config_spacing <= '0;
     end else begin
       cfg_strobe <= config_pending && config_spacing == '0 && !cfg_strobe;
-      if (cfg_strobe)                config_spacing <= 3'd7;
-      else if (config_spacing != '0) config_spacing <= config_spacing - 3'd1;
+      if (cfg_strobe)                config_spacing <= SPACING_W'(CONFIG_STROBE_GAP - 2);
+      else if (config_spacing != '0) config_spacing <= config_spacing - 1'b1;
     end
   end
+
+  if (CONFIG_STROBE_GAP < CONFIG_STROBE_GAP_MIN) begin : g_strobe_gap_check
+    $error("host_unit: CONFIG_STROBE_GAP is below the ports' minimum");
+  end
+
+`ifndef SYNTHESIS
+  int strobe_age;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_age <= CONFIG_STROBE_GAP;
+    end else begin
+      if (cfg_strobe && strobe_age < CONFIG_STROBE_GAP_MIN)
+        $error("host_unit %m: re-wrap settings strobe %0d cycles after the last", strobe_age);
+      if (cfg_strobe)                          strobe_age <= 1;
+      else if (strobe_age < CONFIG_STROBE_GAP) strobe_age <= strobe_age + 1;
+    end
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) phy_rst_n <= 1'b0;

@@ -124,13 +124,16 @@ module link_tx_core
   // The core side holds a new value and toggles a request, and holds the
   // next value only when the toggle has come back, so the held value is
   // stable whenever the link side loads it. Both sides are on the board
-  // reset, so a domain reset neither loses nor repeats a value.
+  // reset, so a domain reset neither loses nor repeats a value. The
+  // attribute tells the crossing report that the load is acknowledged, and
+  // keep holds the name, which synthesis would otherwise drop with it.
   logic [LEN_W-1:0] snap_held;
   logic             snap_request;
   logic             snap_acknowledge;
   logic             snap_request_at_link;
   logic             snap_taken;
   logic             snap_update;
+  (* keep = "true", cdc_acknowledged = "true" *)
   logic [LEN_W-1:0] snap_current;
 
   always_ff @(posedge core_clk or negedge core_board_rst_n) begin

@@ -79,27 +79,23 @@ module port_tx_engine
   // Configuration capture
   // ==========================================================================
 
-  // The held copy in the core domain changes only on cfg_strobe, and the
-  // synchronised strobe arrives here two or more cycles later, so every bit
-  // is stable when it is loaded. Strobes are host writes, microseconds apart.
-  logic        config_pending;
+  // The settings are sampled from the core's held copy on the synchronised
+  // pulse itself and on no other condition, because the core may load the
+  // held copy again nine core cycles later (Clock and Reset Plan, section 5).
+  // A frame reads the local copy whole when its header is loaded.
   logic        config_load;
   logic [47:0] gateway_mac;
   logic [15:0] outer_tpid;
 
-  assign config_load = config_pending && !config_pulse && state == ENGINE_IDLE;
+  assign config_load = config_pulse;
 
   always_ff @(posedge clk or negedge board_rst_n) begin
     if (!board_rst_n) begin
-      config_pending <= 1'b0;
-      gateway_mac    <= '0;
-      outer_tpid     <= 16'h88A8;
-    end else if (config_pulse) begin
-      config_pending <= 1'b1;
+      gateway_mac <= '0;
+      outer_tpid  <= 16'h88A8;
     end else if (config_load) begin
-      config_pending <= 1'b0;
-      gateway_mac    <= held_gateway_mac;
-      outer_tpid     <= held_outer_tpid;
+      gateway_mac <= held_gateway_mac;
+      outer_tpid  <= held_outer_tpid;
     end
   end
 
