@@ -633,6 +633,19 @@ Kind   Entry
 4      duplicate entry of the session at the location, invalidated
 ====== ================================================================
 
+Map parity entries of fetches and the maintenance engine's own entries
+share one write port of the log. The engine writes its entry before it makes
+the invalidation or repair that the entry reports, and makes it only if the
+entry was written. An engine entry is therefore never lost, and its action
+is held back while the log is full. The action's interrupt event
+(ECC_UNCORRECTABLE or REPAIR) and its count are set when the action is done.
+
+Where a parity entry and an engine entry are offered in the same cycle, the
+parity entry is written. The engine offers its entry again in the next
+cycle, so it waits behind a run of parity entries. If the parity entry took
+the last free word, the engine finds the log full and holds its action back.
+A parity entry is lost only while all 512 words hold entries.
+
 4.14 Policer Access
 -------------------
 

@@ -807,11 +807,11 @@ error_log_overflow                        error log filled by 511 map parity err
                                           scanner pass; every entry checked; both
                                           counters cleared by a write; the repaired
                                           sessions forwarded both ways
-error_log_parity_fill                     512 map parity errors into the empty log all   8.3          no  fail: ERRLOG_OVERFLOWS 1 after 512
-                                          logged with ERRLOG_OVERFLOWS 0, the 513th lost                  parity errors (known miss)
+error_log_parity_fill                     512 map parity errors into the empty log all   8.3          no  pass
+                                          logged with ERRLOG_OVERFLOWS 0, the 513th lost
                                           and counted, 512 entries popped
-fetch_ecc_errors                          a single error in a fetched slot corrected in  4.2, 8.3,    no  fail: neither slot rewritten, no count
-                                          flight and scrubbed, a double error dropped as 9.4              or entry (known miss)
+fetch_ecc_errors                          a single error in a fetched slot corrected in  4.2, 8.3,    no  pass
+                                          flight and scrubbed, a double error dropped as 9.4
                                           FETCH_MISS, invalidated, counted and logged
 table_repairs_and_moves                   TBL_OP 7, find and delete of an absent key,    9.1 to 9.5   no  pass
                                           DUPLICATE ahead of SESSION_USED, SESSION_USED
@@ -822,7 +822,7 @@ table_repairs_and_moves                   TBL_OP 7, find and delete of an absent
                                           session's slot, logged and reported idle; an
                                           insert that needs two moves, with an
                                           uncorrectable candidate neither free nor moved
-table_read_bad_map                        TABLE_READ of four map words that are invalid  9.3,         no  fail: TBL_MAP reads zero (known miss)
+table_read_bad_map                        TABLE_READ of four map words that are invalid  9.3,         no  pass
                                           or fail parity: NOT_FOUND and the stored word  interface
                                           in TBL_MAP                                     4.12
 ========================================= ============================================== ============ === ======================================
@@ -907,16 +907,18 @@ slot 1,024 or above. In ``error_log_overflow`` the scanner's next pass runs
 while the host reads the rest of the log in one burst, and the model is then
 stepped over the same slots, its whole passes taken from the time that the
 scanner ran. The log is filled by 511 parity entries and one scanner
-invalidation, because the engine takes no more than 511 parity entries
-(``error_log_parity_fill``). The queued invalidation of that test comes from
-a lookup, because a fetch queues none (``fetch_ecc_errors``).
+invalidation, so that the scanner's entry takes the last word. The queued
+invalidation of that test comes from a lookup.
 
 Every check of these tests has a name, and ``+PLANT_ERRLOG=<name>`` inverts
 bit 0 of its expected value, or of every expected value with
 ``+PLANT_ERRLOG=all``. A planted check that passes is reported, and the last
 note of the run gives the planted checks caught. Their results come from
 runs with seed 1 on the RTL of commit a3de2f9, not from the runs of
-section 8.
+section 8. Those of ``error_log_parity_fill``, ``fetch_ecc_errors`` and
+``table_read_bad_map`` come from their runs with seed 1 on the RTL in which
+TABLE_READ returns a failed map word, a fetch queues the slot that its map
+word names and the error log takes 512 parity entries.
 
 6 Protocol-Model Cases
 ======================

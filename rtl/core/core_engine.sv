@@ -1556,8 +1556,9 @@ module core_engine
         endcase
       end
 
-      // The map word is not a table output, so TBL_MAP is rebuilt from the
-      // location of a successful read with its even parity.
+      // A read that fails returns the stored map word in the data bits. A
+      // successful one returns the entry there, so its map word, valid and
+      // with good parity, is rebuilt from the location.
       if (cmd_done) begin
         tbl_moves  <= cmd_moves;
         tbl_status <= cmd_status;
@@ -1566,7 +1567,8 @@ module core_engine
             (cmd_op == TABLE_READ || cmd_op == TABLE_RAW_READ || cmd_op == TABLE_FIND))
           for (int i = 0; i < 4; i++) tbl_data[i] <= cmd_rdata[32*i +: 32];
         if (cmd_op == TABLE_READ)
-          tbl_map <= cmd_status == STATUS_OK ? {^{1'b1, cmd_rloc}, 1'b1, cmd_rloc} : 15'd0;
+          tbl_map <= cmd_status == STATUS_OK ? {^{1'b1, cmd_rloc}, 1'b1, cmd_rloc}
+                                             : cmd_rdata[14:0];
       end
     end
   end

@@ -454,7 +454,9 @@ module session_table
   // ==========================================================================
 
   // One request per lookup: the lowest candidate with an ECC error. A map
-  // parity error of a fetch goes straight to the error log.
+  // parity error of a fetch goes straight to the error log. The buckets in
+  // flight are hashed from the request's key, which a fetch does not use,
+  // so a fetch's request takes the slot that its map word names.
   logic [CANDIDATES-1:0] error_onehot;
   logic [CANDIDATES-1:0] stage10_error_onehot;
   logic                  stage10_error_found;
@@ -472,6 +474,7 @@ module session_table
     error_loc = '0;
     for (int c = 0; c < CANDIDATES; c++)
       if (stage10_error_onehot[c]) error_loc = error_loc | candidate_loc(3'(c), stage_bucket[10]);
+    if (stage_req[10].fetch) error_loc = stage_map[10].loc;
   end
 
   always_ff @(posedge clk) begin

@@ -95,7 +95,6 @@ module table_engine
     AWAIT_DONE,
     AWAIT_FIX_CHECK,
     AWAIT_INS_MAP_CHECK,
-    AWAIT_LOG,
     AWAIT_MOVE_ENCODE,
     AWAIT_RAW_READ_DONE,
     AWAIT_READ_MAP_CHECK,
@@ -104,6 +103,7 @@ module table_engine
     AWAIT_SCAN_DECIDE,
     AWAIT_SCAN_MAP_CHECK,
     AWAIT_SCAN_OTHER,
+    AWAIT_SCAN_REPAIRED,
     AWAIT_WS_AGE,
     AWAIT_WS_DONE,
     AWAIT_WS_MAP,
@@ -162,6 +162,8 @@ module table_engine
     SCAN_SCRUB,
     SCAN_SCRUBBED,
     SCAN_REPAIR,
+    SCAN_REPAIR_WRITE,
+    SCAN_REPAIRED,
     SCAN_NEXT
   } state_t;
 
@@ -199,10 +201,12 @@ module table_engine
     rmap_word_t             map_word;
   } slot_write_t;
 
+  // What follows a logged entry, and what an action held back by a full
+  // log skips to
   typedef enum logic [1:0] {
-    LOG_THEN_IDLE,
-    LOG_THEN_SCAN_NEXT,
-    LOG_THEN_SCAN_MARK
+    LOG_THEN_JOB_WRITE,
+    LOG_THEN_SCAN_WRITE,
+    LOG_THEN_SCAN_REPAIR
   } log_return_t;
 
   typedef struct packed {
@@ -537,7 +541,7 @@ module table_engine
   logic        errlog_push;
   logic [31:0] errlog_word;
   logic        errlog_full;
-  logic        errlog_nearly_full;
+  logic        unused_errlog_nearly_full;
   logic        parity_push;
   logic        idle_push;
   logic        idle_full;
@@ -553,7 +557,7 @@ module table_engine
     .push        (errlog_push),
     .push_data   (errlog_word),
     .full        (errlog_full),
-    .nearly_full (errlog_nearly_full),
+    .nearly_full (unused_errlog_nearly_full),
     .head_valid  (errlog_valid),
     .head_data   (errlog_data),
     .pop         (errlog_pop)
@@ -575,13 +579,13 @@ module table_engine
     .pop         (idle_pop)
   );
 
-  // The engine decides to log only while the log has room, and a fetch's
-  // map parity entry leaves the last word free, so the engine's entry is
-  // never lost. A parity entry that finds the log nearly full is lost. The
-  // word holds the kind in bits 30:28, the session in 25:13 and the slot in
-  // 12:0.
-  assign parity_push = parity_error && !errlog_nearly_full;
-  assign errlog_push = parity_push || state == LOG;
+  // The engine writes its entry before the action that it reports, and
+  // makes the action only if the entry went in, so a full log holds the
+  // action back and no engine entry is lost. A fetch's parity entry has the
+  // write port first and is lost only to a full log. The word holds the
+  // kind in bits 30:28, the session in 25:13 and the slot in 12:0.
+  assign parity_push = parity_error && !errlog_full;
+  assign errlog_push = parity_push || state == LOG && !errlog_full;
   assign errlog_word = parity_push ? {1'b0, LOG_MAP_PARITY, 2'b00, parity_session, 13'd0}
                                    : {1'b0, log_job.kind, 2'b00, log_job.session, log_job.loc};
   assign idle_push   = state == SCAN_REPORT && !scan_marked && !idle_full;
@@ -634,7 +638,6 @@ module table_engine
       AWAIT_DONE,
       AWAIT_FIX_CHECK,
       AWAIT_INS_MAP_CHECK,
-      AWAIT_LOG,
       AWAIT_MOVE_ENCODE,
       AWAIT_RAW_READ_DONE,
       AWAIT_READ_MAP_CHECK,
@@ -643,6 +646,7 @@ module table_engine
       AWAIT_SCAN_DECIDE,
       AWAIT_SCAN_MAP_CHECK,
       AWAIT_SCAN_OTHER,
+      AWAIT_SCAN_REPAIRED,
       AWAIT_WS_AGE,
       AWAIT_WS_DONE,
       AWAIT_WS_MAP,
@@ -681,8 +685,8 @@ module table_engine
       ev_duplicate     <= 1'b0;
       work_write       <= 1'b0;
 
-      // Parity entry lost to a nearly full log
-      ev_log_overflow <= parity_error && errlog_nearly_full;
+      // Parity entry lost to a full log
+      ev_log_overflow <= parity_error && errlog_full;
 
       if (scan_timer != 16'hFFFF) scan_timer <= scan_timer + 1'b1;
       if (cfg_scan_interval != 16'd0 && cfg_scan_interval < 16'(SCAN_MIN))
@@ -744,7 +748,6 @@ module table_engine
         AWAIT_DONE:              if (access_done) state <= DONE;
         AWAIT_FIX_CHECK:         if (access_done) state <= FIX_CHECK;
         AWAIT_INS_MAP_CHECK:     if (access_done) state <= INS_MAP_CHECK;
-        AWAIT_LOG:               if (access_done) state <= LOG;
         AWAIT_MOVE_ENCODE:       if (access_done) state <= MOVE_ENCODE;
         AWAIT_RAW_READ_DONE:     if (access_done) state <= RAW_READ_DONE;
         AWAIT_READ_MAP_CHECK:    if (access_done) state <= READ_MAP_CHECK;
@@ -753,24 +756,25 @@ module table_engine
         AWAIT_SCAN_DECIDE:       if (access_done) state <= SCAN_DECIDE;
         AWAIT_SCAN_MAP_CHECK:    if (access_done) state <= SCAN_MAP_CHECK;
         AWAIT_SCAN_OTHER:        if (access_done) state <= SCAN_OTHER;
+        AWAIT_SCAN_REPAIRED:     if (access_done) state <= SCAN_REPAIRED;
         AWAIT_WS_AGE:            if (access_done) state <= WS_AGE;
         AWAIT_WS_DONE:           if (access_done) state <= WS_DONE;
         AWAIT_WS_MAP:            if (access_done) state <= WS_MAP;
         AWAIT_WS_WRITE:          if (access_done) state <= WS_WRITE;
 
-        // A fetch's parity entry takes the log port first
+        // Entry first, then the action. A parity entry in the same cycle
+        // goes first, and if it takes the last word the action is held back.
         LOG: begin
-          if (!parity_push) begin
-            case (log_job.kind)
-              LOG_UNCORRECTABLE: ev_uncorrectable <= 1'b1;
-              LOG_MAP_REPAIRED:  ev_map_repair    <= 1'b1;
-              LOG_DUPLICATE:     ev_duplicate     <= 1'b1;
-              default: ;
-            endcase
+          if (!parity_push && !errlog_full) begin
             case (log_job.next)
-              LOG_THEN_SCAN_NEXT: state <= SCAN_NEXT;
-              LOG_THEN_SCAN_MARK: state <= SCAN_REPORT;
-              default:            state <= IDLE;
+              LOG_THEN_SCAN_REPAIR: state <= SCAN_REPAIR_WRITE;
+              default:              state <= WS_PREPARE;
+            endcase
+          end else if (!parity_push) begin
+            case (log_job.next)
+              LOG_THEN_JOB_WRITE:  state <= IDLE;
+              LOG_THEN_SCAN_WRITE: state <= SCAN_NEXT;
+              default:             state <= SCAN_REPORT;
             endcase
           end
         end
@@ -1136,18 +1140,25 @@ module table_engine
 
         WS_DONE: begin
           case (write_kind)
-            WRITE_MOVE:                                   state <= MOVE_WAIT_STATE;
-            WRITE_JOB_INVALIDATE, WRITE_SCAN_INVALIDATE:  state <= LOG;
-            WRITE_JOB_SCRUB:                              state <= FIX_SCRUBBED;
-            WRITE_SCAN_SCRUB:                             state <= SCAN_SCRUBBED;
-            default:                                      state <= DONE;
+            WRITE_MOVE:            state <= MOVE_WAIT_STATE;
+            WRITE_JOB_INVALIDATE: begin
+              ev_uncorrectable <= 1'b1;
+              state            <= IDLE;
+            end
+            WRITE_SCAN_INVALIDATE: begin
+              ev_uncorrectable <= log_job.kind == LOG_UNCORRECTABLE;
+              ev_duplicate     <= log_job.kind == LOG_DUPLICATE;
+              state            <= SCAN_NEXT;
+            end
+            WRITE_JOB_SCRUB:       state <= FIX_SCRUBBED;
+            WRITE_SCAN_SCRUB:      state <= SCAN_SCRUBBED;
+            default:               state <= DONE;
           endcase
         end
 
         // ====================================================================
         // Queued scrub or invalidation: the slot is re-read and the action
-        // follows what the re-read finds. An invalidation that cannot log
-        // is not made.
+        // follows what the re-read finds
         // ====================================================================
 
         FIX_READ: begin
@@ -1156,13 +1167,12 @@ module table_engine
         end
 
         FIX_CHECK: begin
-          log_job <= log_entry(LOG_UNCORRECTABLE, job_loc, '0, LOG_THEN_IDLE);
+          log_job <= log_entry(LOG_UNCORRECTABLE, job_loc, '0, LOG_THEN_JOB_WRITE);
           if (read_ue[job_loc.slot]) write_kind <= WRITE_JOB_INVALIDATE;
           else                       write_kind <= WRITE_JOB_SCRUB;
-          if ((read_ue[job_loc.slot] && !errlog_full) || read_ce[job_loc.slot])
-            state <= WS_PREPARE;
-          else
-            state <= IDLE;
+          if (read_ue[job_loc.slot])      state <= LOG;
+          else if (read_ce[job_loc.slot]) state <= WS_PREPARE;
+          else                            state <= IDLE;
         end
 
         FIX_SCRUBBED: begin
@@ -1185,12 +1195,11 @@ module table_engine
           scan_corrected  <= read_ce[scan_loc.slot];
           scan_valid      <= read_data[scan_loc.slot].valid;
           scan_word       <= read_encoded[scan_loc.slot];
-          log_job         <= log_entry(LOG_UNCORRECTABLE, scan_loc, '0, LOG_THEN_SCAN_NEXT);
+          log_job         <= log_entry(LOG_UNCORRECTABLE, scan_loc, '0, LOG_THEN_SCAN_WRITE);
           if (read_ue[scan_loc.slot]) write_kind <= WRITE_SCAN_INVALIDATE;
           else                        write_kind <= WRITE_SCAN_SCRUB;
           if (read_ue[scan_loc.slot]) begin
-            if (errlog_full) state <= SCAN_NEXT;
-            else             state <= WS_PREPARE;
+            state <= LOG;
           end else if (read_data[scan_loc.slot].valid) begin
             state <= SCAN_MAP;
           end else if (read_ce[scan_loc.slot]) begin
@@ -1222,14 +1231,12 @@ module table_engine
         // A duplicate that cannot be logged is left for the next pass, and
         // the step changes nothing
         SCAN_OTHER: begin
-          log_job    <= log_entry(LOG_DUPLICATE, scan_loc, scan_session, LOG_THEN_SCAN_NEXT);
+          log_job    <= log_entry(LOG_DUPLICATE, scan_loc, scan_session, LOG_THEN_SCAN_WRITE);
           write_kind <= WRITE_SCAN_INVALIDATE;
-          if (read_used[scan_other.slot] && read_session_equal[scan_other.slot]) begin
-            if (errlog_full) state <= SCAN_NEXT;
-            else             state <= WS_PREPARE;
-          end else begin
+          if (read_used[scan_other.slot] && read_session_equal[scan_other.slot])
+            state <= LOG;
+          else
             state <= SCAN_AGE;
-          end
         end
 
         // The mark is read and cleared in one access. A hit whose mark write
@@ -1262,12 +1269,19 @@ module table_engine
 
         // A repair that cannot be logged is skipped
         SCAN_REPAIR: begin
-          log_job       <= log_entry(LOG_MAP_REPAIRED, scan_loc, scan_session,
-                                     LOG_THEN_SCAN_MARK);
-          request       <= map_access(scan_session, 1'b1, rmap_pack(1'b1, scan_loc));
-          request.valid <= scan_map_bad && !errlog_full;
-          if (scan_map_bad && !errlog_full) state <= AWAIT_LOG;
-          else                              state <= SCAN_REPORT;
+          log_job <= log_entry(LOG_MAP_REPAIRED, scan_loc, scan_session, LOG_THEN_SCAN_REPAIR);
+          if (scan_map_bad) state <= LOG;
+          else              state <= SCAN_REPORT;
+        end
+
+        SCAN_REPAIR_WRITE: begin
+          request <= map_access(scan_session, 1'b1, rmap_pack(1'b1, scan_loc));
+          state   <= AWAIT_SCAN_REPAIRED;
+        end
+
+        SCAN_REPAIRED: begin
+          ev_map_repair <= 1'b1;
+          state         <= SCAN_REPORT;
         end
 
         SCAN_REPORT: begin

@@ -76,7 +76,7 @@ The following are met.
 | Crossing report on routed delays | 466 crossings pass on seed 1 | runs/pnr_fifth.md, commit 100be25 with the report of commit 10d9406 |
 | Link unit alone at 200 MHz | transmit 202.02 to 209.51 MHz, receive 201.25 to 218.48 MHz on four seeds | runs/full_run.md section 6.4, commit 98be5bf |
 | Port unit alone at a third above each clock | rgmii_tx_clk 184.98 to 189.47 MHz, receive 197.12 to 217.49 MHz on four seeds (target 166.67); with the queue drop count, 189.14 to 189.68 and 205.68 to 211.19 MHz on seeds 1 and 2 | runs/pnr_fourth.md, commit 3e9c301; runs/queue_full_count.md, commit 27570e3 |
-| Session table alone at 125 MHz | 135.1 to 149.0 MHz on four seeds | runs/ooc_table.md, run R |
+| Session table alone at 125 MHz | 141.1 to 150.0 MHz on four seeds | runs/ooc_table.md, run S |
 | SRAM registers in the I/O cells | all 131 pin registers pack into I/O cells, 45 delay taps on each data input | runs/io_budget.md sections 1 and 6.3 |
 | SRAM and SPI budgets with the routed paths of commit bb40f09 | read setup 0.62 ns, hold 0.63 ns, turn-around 6.32 ns, MISO setup 47.3 ns | runs/io_budget.md section 6.2, RTL of commit 3e9c301 |
 | Whole-design synthesis and pack | 47,197 LUT4, 53,622 TRELLIS_FF, 819 TRELLIS_DPR16X4, 183 DP16KD, 77% of logic sites | CI, commit 98be5bf |
@@ -128,15 +128,10 @@ The following are open.
    figure is assumed, because the family data sheet could not be read.
    Port 4's receive delay of 62 taps depends on where the placer puts its
    clock buffer.
-6. The tests listed in tests/known_misses.txt fail against the RTL, each
-   with its first failing check and the section it violates:
+6. The test listed in tests/known_misses.txt fails against the RTL, with
+   its first failing check and the section it violates:
    core_reset_first_cycle (upstream descriptor heads taken in core cycle 4
-   after a core reset, specification section 15.5 asks for the first),
-   error_log_parity_fill (the error log takes 511 map parity entries, not
-   512), fetch_ecc_errors (a session fetch neither scrubs a single-bit
-   error nor invalidates and logs a double-bit one, specification sections
-   8.3 and 9.4) and table_read_bad_map (TBL_MAP reads zero after a
-   TABLE_READ of a bad map word, interface section 4.12).
+   after a core reset, specification section 15.5 asks for the first).
 7. Since commit 27570e3 a port's XOFF falls after a descriptor queue
    overflow only once its queue has drained below half (about 21 µs of
    64-byte frames), and the order in which the drop count reaches the

@@ -133,6 +133,7 @@ routed figure unless marked "placed".
 | P   | N rerun alone                                                 | 10,916 | 11,686 | 72  | 7              | 147.12 (1), 134.21 (2), 147.58 (3), seed 4 not recorded |
 | Q   | clear of the banks, reverse map and age RAM after the board reset | 10,970 | 11,715 | 72 | not measured | 139.63 (1), 147.78 (2), 143.70 (3), 144.82 (4) |
 | R   | reverse map read in stage 1, every map pin driven from a register | 10,937 | 11,669 | 72 | not measured | 149.03 (1), 147.69 (2), 135.08 (3), 140.45 (4) |
+| S   | a fetch's maintenance request located by its map word, engine log entry written before its action | 11,215 | 11,762 | 72 | not measured | 149.97 (1), 141.06 (2), 148.08 (3), 141.20 (4) |
 
 **Block RAM inference.** The library `dp_ram` wrote both ports in one
 process with read-old behaviour between the ports. Yosys emulated that
@@ -253,7 +254,45 @@ listed below.
 | bank row compared a cycle early, a fetch's row in two-bit pieces | the stage-3 compare in front of `pb_accept`; a full compare after the map output failed at 105.9 to 115.4 MHz |
 | slot-write kind one-hot, write selected by AND-OR   | binary kind decode into `write_job`, 121.26 MHz          |
 
-## 5. What failed or went unchecked
+## 5. Run S
+
+Run S times the table with three changes in behaviour. A fetch that finds
+a correctable or uncorrectable error in its slot queues the slot that its
+map word names, where it had queued the slot of the same bank and slot
+number in the bucket hashed from the request's key. The maintenance engine
+writes its error log entry before the invalidation or repair that it
+reports, and makes the action only if the entry went in, so a fetch's map
+parity entry can take the log's last word. The parity entry was held off the
+last word before. The third change, the map word of a failed TABLE_READ in
+TBL_MAP, is in the core engine and outside this unit.
+
+The netlist also holds the three changes of section 4, so the table below
+compares it with a synthesis of the previous commit (0d40338) and not with
+run R. That synthesis was not placed.
+
+| Resource      | Commit 0d40338 | Run S  |
+|---------------|---------------:|-------:|
+| LUT4          | 11,174         | 11,215 |
+| TRELLIS_FF    | 11,685         | 11,762 |
+| DP16KD        | 72             | 72     |
+| CCU2C (carry) | 97             | 92     |
+
+The error log's nearly-full compare is gone (five carry cells). The bank,
+bucket and slot of the map word are now carried to stage 10, and the engine
+has two more states. Every seed meets 125 MHz, and no worst path passes
+through the changed logic:
+
+```
+seed 1  6.67 ns  149.97 MHz  work RAM output DOA17 -> path register
+seed 2  7.09 ns  141.06 MHz  read_map -> first_free -> result_status LSR, 5.33 ns routing
+seed 3  6.75 ns  148.08 MHz  work RAM output DOA14 -> path register
+seed 4  7.08 ns  141.20 MHz  stage7_partials -> ECC correction -> stage8_data, 5.79 ns routing
+```
+
+The script ran synthesis and the four seeds in 41 minutes 49 seconds of
+wall time, pinned to two cores of a machine shared with other jobs.
+
+## 6. What failed or went unchecked
 
 - The whole-design place and route was not run with run R, so the 12.24 ns
   path above is removed by construction but its new figure is not known.
@@ -266,7 +305,10 @@ listed below.
   it in stage 0`). The pipeline Murphi model still reads the map in stage 0
   and was not changed.
 - The figures of the earlier runs marked "placed" are post-placement
-  estimates, not routed results. Every seed of runs Q and R was routed to
+  estimates, not routed results. Every seed of runs Q, R and S was routed to
   the end.
 - Hold timing is not reported out of context.
-- The LUT level scan was not run on the netlists of runs Q and R.
+- The LUT level scan was not run on the netlists of runs Q, R and S.
+- Run S was not timed inside the core (`scripts/ooc_core.sh`) or in the
+  whole design, and the synthesis of commit 0d40338 was not placed, so the
+  Fmax change that it brings is not known.
