@@ -81,6 +81,17 @@ upstream frame of a port starts more than 2 µs after the device set that
 port's XOFF bit (a bench figure, the specification gives none). Any fault is
 an error unless the test has announced a disturbance of the link.
 
+The receiver takes a sample after every edge of the forwarded clock, a short
+pulse included, as the capture flops of a device would. The lane skew in
+whole bits is applied behind the sampling, so it is assumed to lie inside
+the device. When the engine's clock stops while the device is aligned, the
+bits of the last edges that are still in the skew stages are therefore
+passed on, and the last word is checked like every other. The stop must
+leave no part of a word, and the lanes and the clock must then be low
+(specification, section 15.3). A stop during the board reset is exempt.
+``+PLANT_LINK=stop_level`` makes the device expect both high, for a check of
+that check.
+
 Its transmitter runs its own 300 MHz clock, offset by up to ±100 ppm, and
 sends edge-aligned data. Each lane is delayed by its own board skew, taken
 from one of three values per seed between 0 and 1.45 ns, or set by a test.
@@ -807,12 +818,16 @@ error_log_overflow                        error log filled by 511 map parity err
                                           scanner pass; every entry checked; both
                                           counters cleared by a write; the repaired
                                           sessions forwarded both ways
-error_log_parity_fill                     512 map parity errors into the empty log all   8.3          no  pass
-                                          logged with ERRLOG_OVERFLOWS 0, the 513th lost
-                                          and counted, 512 entries popped
-fetch_ecc_errors                          a single error in a fetched slot corrected in  4.2, 8.3,    no  pass
-                                          flight and scrubbed, a double error dropped as 9.4
-                                          FETCH_MISS, invalidated, counted and logged
+error_log_parity_fill                     514 map parity errors of 1-byte frames into    8.3,         no  fail: ERRLOG_OVERFLOWS 3 after 514
+                                          the empty log, not read until the end:         interface        parity errors, 511 entries (known
+                                          FETCH_MISS, MAP_ERRORS 514, ERRLOG_OVERFLOWS   4.13             miss)
+                                          2, 512 entries popped
+fetch_ecc_errors                          a data bit and a check bit flipped in fetched  4.2, 8.3,    no  fail: no slot rewritten, no count,
+                                          slots: frames forwarded, slots scrubbed and    9.3, 9.4         entry or cleared mark (known miss)
+                                          counted; a double error: FETCH_MISS, all-zero
+                                          word, age mark cleared (seen by the scanner
+                                          after a raw write back), one kind 1 entry,
+                                          counted
 table_repairs_and_moves                   TBL_OP 7, find and delete of an absent key,    9.1 to 9.5   no  pass
                                           DUPLICATE ahead of SESSION_USED, SESSION_USED
                                           on a map word failing parity, TABLE_READ and
@@ -822,9 +837,23 @@ table_repairs_and_moves                   TBL_OP 7, find and delete of an absent
                                           session's slot, logged and reported idle; an
                                           insert that needs two moves, with an
                                           uncorrectable candidate neither free nor moved
-table_read_bad_map                        TABLE_READ of four map words that are invalid  9.3,         no  pass
-                                          or fail parity: NOT_FOUND and the stored word  interface
-                                          in TBL_MAP                                     4.12
+table_read_bad_map                        TABLE_READ of six map words: 1480 of session   9.3,         no  fail: TBL_MAP reads zero (known miss)
+                                          7400 and 4A95 of session 6063 (valid clear,    interface
+                                          parity failing), two more failing parity and   4.12
+                                          two invalid with good parity: NOT_FOUND and
+                                          the stored word in TBL_MAP
+core_reset_link_events                    core reset with the link aligned: STATUS bit   15.3,        no  fail: STATUS bit 16 clear in the core
+                                          16 set and LINK_STATUS 00000003 in and after   interface        reset, IRQ_STATUS 00046000 after it
+                                          the reset, RESET_DONE without LINK_DOWN or     4.2, 4.3,        (known miss)
+                                          LINK_UP, LINK_REALIGNS 0, no training word     4.5
+                                          at the forwarding device, traffic both ways
+link_tx_reset_word_boundary               a link TX reset on an idle link, then ten      5.7, 13.2,   no  fail on seeds 1 to 5: stops inside a
+                                          requests 0.4 µs apart across the end of a      15.3             word and last control words failing
+                                          1,518-byte frame on the link, each released,                    CRC-8 (known miss)
+                                          realigned and followed by frames: whole words
+                                          up to every stop, each control word passing
+                                          CRC-8, lanes and clock low, no device error,
+                                          at most one frame lost a reset
 ========================================= ============================================== ============ === ======================================
 
 The whole list was run again from a clean export of commit 01d5f67
@@ -919,6 +948,20 @@ section 8. Those of ``error_log_parity_fill``, ``fetch_ecc_errors`` and
 ``table_read_bad_map`` come from their runs with seed 1 on the RTL in which
 TABLE_READ returns a failed map word, a fetch queues the slot that its map
 word names and the error log takes 512 parity entries.
+
+The tests of ``tb/tb_tests_link_reset.sv`` were written from specification
+section 15.3 and interface sections 4.2, 4.3 and 4.5
+(``core_reset_link_events``), and from specification sections 5.7, 13.2 and
+15.3 (``link_tx_reset_word_boundary``). The second test first times a
+1,518-byte frame from its push to the PHY model to its last word at the
+forwarding device, and a request on the idle link to the stop of the
+forwarded clock. It places every request of the sweep from those two
+figures. The device's checks stay on through every reset, and the device
+checks each stop of the clock as described in section 2.2. The checks of
+both tests are named and planted as above. ``error_log_parity_fill``,
+``fetch_ecc_errors`` and ``table_read_bad_map`` were extended at the same
+time, and the results of all five come from runs on the RTL of commit
+0d40338, not from the runs of section 8 (runs/link_reset_tests.md).
 
 6 Protocol-Model Cases
 ======================

@@ -77,7 +77,7 @@ all_tests="table_stages link_lane_skew fill_buckets same_session_line_rate count
   downstream_queue_full_count downstream_queue_full_release downstream_refused_bad_crc upstream_xoff_punt
   downstream_waiting_frames
   punt_buffer_full error_log_overflow error_log_parity_fill fetch_ecc_errors
-  table_repairs_and_moves table_read_bad_map"
+  table_repairs_and_moves table_read_bad_map core_reset_link_events link_tx_reset_word_boundary"
 
 # One run per protocol-model counterexample
 murphi_tests=""
@@ -184,7 +184,8 @@ bench="tb/tb_pkg.sv tb/tb_phy.sv tb/tb_flash.sv tb/tb_link_fd.sv tb/tb_sram.sv t
   tb/tb_probe.sv tb/tb_reset_guard.sv tb/tb_tests.sv tb/tb_top.sv"
 
 # Included by tb_tests.sv, so they enter the build through the hash only
-bench_included="tb/tb_tests_downstream.sv tb/tb_tests_host.sv tb/tb_tests_checks.sv tb/tb_tests_errlog.sv"
+bench_included="tb/tb_tests_downstream.sv tb/tb_tests_host.sv tb/tb_tests_checks.sv tb/tb_tests_errlog.sv
+  tb/tb_tests_link_reset.sv"
 
 # Netlist in place of the RTL, with the RTL packages that the bench imports.
 # Fabric cells and tristate buffers come from the yosys libraries in place,

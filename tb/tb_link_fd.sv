@@ -54,8 +54,10 @@ module tb_link_fd #(
 
   // The engine sends data edge aligned with its forwarded clock, so every
   // lane is sampled half a unit interval after each clock edge, all lanes at
-  // once. Skew between lanes is applied in whole bits (fd_in_skew_bits),
-  // which exercises the deskew of this receiver without an event per lane.
+  // once. Every edge is sampled, a short pulse included, as the capture
+  // flops of a device would take it. Skew between lanes is applied in whole
+  // bits behind the sampling (fd_in_skew_bits), which exercises the deskew
+  // of this receiver without an event per lane.
   longint last_edge;
   longint ui_ps;
   bit [15:0] lane_history [8];
@@ -66,17 +68,22 @@ module tb_link_fd #(
     for (int i = 0; i < 8; i++) lane_history[i] = 0;
   end
 
-  initial forever begin
+  task automatic sample_lanes(longint delay);
     logic [15:0] sampled;
-    @(tx_clk);
-    if (last_edge != 0 && now_ps() - last_edge > 1000 && now_ps() - last_edge < 2500)
-      ui_ps = now_ps() - last_edge;
-    last_edge = now_ps();
-    #(ui_ps / 2);
+    #(delay);
     sampled = tx_data;
     for (int i = 7; i > 0; i--) lane_history[i] = lane_history[i - 1];
     lane_history[0] = sampled;
     for (int l = 0; l < 16; l++) lane_bit(l, lane_history[fd_in_skew_bits[l] & 7][l]);
+  endtask
+
+  always @(tx_clk) begin
+    if (last_edge != 0 && now_ps() - last_edge > 1000 && now_ps() - last_edge < 2500)
+      ui_ps = now_ps() - last_edge;
+    last_edge = now_ps();
+    fork
+      sample_lanes(ui_ps / 2);
+    join_none
   end
 
   // Receiver state for debugging (+FD_DEBUG)
@@ -250,6 +257,10 @@ module tb_link_fd #(
   longint    xoff_since [8];
   bit [7:0]  xoff_sent;
   longint    cw_errors;
+  longint    last_word;
+  longint    previous_word;
+  bit        last_at_control;
+  int        words_since_eof;
 
   initial begin
     rx_state = RX_DOWN;
@@ -258,6 +269,10 @@ module tb_link_fd #(
     hunting = 0;
     cw_errors = 0;
     xoff_sent = 0;
+    last_word = 0;
+    previous_word = 0;
+    last_at_control = 0;
+    words_since_eof = 0;
     for (int p = 0; p < 8; p++) xoff_since[p] = 0;
   end
 
@@ -277,6 +292,10 @@ module tb_link_fd #(
   endfunction
 
   task automatic receive_word(longint word);
+    previous_word = last_word;
+    last_word = word;
+    last_at_control = rx_position == P_CONTROL && !hunting;
+    words_since_eof++;
     case (rx_position)
       P_DATA: begin
         if (keep_burst) begin
@@ -343,17 +362,19 @@ module tb_link_fd #(
         end
 
         if (word == TRAIN_A) begin
+          fd_training_seen++;
           drop_frame_in_progress("peer started training");
           rx_position = P_TRAINING;
           training_index = 1;
         end else if (word == TRAIN_B) begin
           // Met after a hunt, inside a block: followed word by word
+          fd_training_seen++;
           drop_frame_in_progress("peer is training");
         end else if (!control_acceptable(word) || word[63:62] == 2'd2 || word[63:62] == 2'd3 ||
                      (word[63:62] == 2'd1 && word[15:10] == 6'd0) ||
                      (word[63:62] == 2'd0 && word[15:10] != 6'd0)) begin
           cw_errors++;
-          protocol_error($sformatf("bad control word %016h", word));
+          protocol_error($sformatf("bad control word %016h after %016h", word, previous_word));
           frame_open = 0;
           frame_words.delete();
           hunting = 1;
@@ -382,6 +403,7 @@ module tb_link_fd #(
     if (word[9:8] != 2'd0) protocol_error($sformatf("control word reserved bits set, %016h", word));
 
     // Close the frame in progress
+    if (word[60]) words_since_eof = 0;
     if (word[60] && !after_hunt) begin
       if (!frame_open) protocol_error($sformatf("eof without a frame, %016h", word));
       else begin
@@ -480,10 +502,51 @@ module tb_link_fd #(
   // Receive: loss of the forwarded clock
   // ==========================================================================
 
+  // The bits taken on the last edges are still in the skew stages, and are
+  // passed on so that the last word is checked like every other. The engine
+  // must stop its clock and lanes low at a word boundary, after the link
+  // frame it was sending (specification section 15.3), which leaves no part
+  // of a word behind. A board reset may stop them anywhere.
+  bit plant_stop_level;
+
+  initial plant_stop_level = $test$plusargs("PLANT_LINK=stop_level");
+
+  task automatic clock_stopped();
+    int       skew;
+    int       partial;
+    bit       level;
+
+    for (int step = 1; step < 8; step++)
+      for (int l = 0; l < 16; l++) begin
+        skew = fd_in_skew_bits[l] & 7;
+        if (skew >= step && rx_state == RX_ALIGNED) lane_bit(l, lane_history[skew - step][l]);
+      end
+    for (int i = 0; i < 8; i++) lane_history[i] = 0;
+    if (rx_state != RX_ALIGNED) return;
+
+    partial = 0;
+    for (int l = 0; l < 16 && partial == 0; l++)
+      partial = int'((bit_count[l] + 64'd4 - longint'(nibble_phase[l])) % 4);
+    fd_clock_stops++;
+    fd_stop_time = last_edge;
+    fd_stop_partial_bits = partial;
+    fd_stop_words_after_eof = words_since_eof;
+    fd_stop_last_word = last_word;
+    fd_stop_last_ok = !last_at_control || control_acceptable(last_word);
+    if (partial != 0)
+      protocol_error($sformatf("lanes and forwarded clock stopped %0d bits into a link word, after %016h",
+                               partial, last_word));
+    level = plant_stop_level;
+    if (tx_clk !== level || tx_data !== {16{level}})
+      protocol_error($sformatf("forwarded clock %b and lanes %04h after the clock stopped, both held %0d expected",
+                               tx_clk, tx_data, level));
+  endtask
+
   initial forever begin
     #(20_000);
     if (rx_state != RX_DOWN && last_edge != 0 && now_ps() - last_edge > 20_000) begin
       debug("forwarding device lost the engine's clock");
+      if (rx_state == RX_ALIGNED && board_reset_n) clock_stopped();
       rx_restart(RX_DOWN);
     end
   end

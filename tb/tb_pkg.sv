@@ -480,6 +480,15 @@ package tb_pkg;
   bit      fd_expect_disturb   = 0;
   bit      fd_loopback         = 0;
   bytes_t  fd_loop_frames[$];
+  longint  fd_training_seen    = 0;
+
+  // Last stop of the engine's forwarded clock while the device was aligned
+  longint  fd_clock_stops          = 0;
+  longint  fd_stop_time            = 0;
+  int      fd_stop_partial_bits    = 0;
+  int      fd_stop_words_after_eof = 0;
+  longint  fd_stop_last_word       = 0;
+  bit      fd_stop_last_ok         = 1;
 
   // SRAM model contents, at the model's word addresses
   longint  sram_accesses       = 0;

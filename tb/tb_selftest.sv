@@ -136,6 +136,7 @@ module tb_selftest;
     $display("TEST selftest seed %0d", seed);
 
     fd_loopback = 1;
+    board_reset_n = 1;
     fd_ppm = 45.0;
     fd_react_ns = 0;
     for (int l = 0; l < 16; l++) begin
@@ -190,19 +191,25 @@ module tb_selftest;
     fd_loop_frames.delete();
     fd_expect_disturb = 0;
 
-    // Lane order at the pins after a forced retraining
+    // Lane order at the pins after a forced retraining. The stop of the
+    // aligned link is checked for whole words.
     fd_stop_clock = 1;
     #(100_000);
     fd_stop_clock = 0;
+    if (fd_clock_stops != 1 || fd_stop_partial_bits != 0 || !fd_stop_last_ok)
+      fail($sformatf("clock stop of the aligned link: %0d stops checked, %0d bits of a word, last word %016h",
+                     fd_clock_stops, fd_stop_partial_bits, fd_stop_last_word));
     #(250_000);
     for (int l = 0; l < 16; l++)
       if (!lane_shows_training(l))
         fail($sformatf("lane %0d does not carry its training nibbles bit 4l first", l));
 
-    // Lanes skewed by up to eight unit intervals, then retrained
-    for (int l = 0; l < 16; l++) fd_out_skew_ps[l] = (l % 9) * 1667 + 200;
+    // Lanes skewed by up to eight unit intervals, then retrained. The skew
+    // changes while the clock is stopped, so the words before the stop
+    // still arrive whole.
     fd_stop_clock = 1;
     #(100_000);
+    for (int l = 0; l < 16; l++) fd_out_skew_ps[l] = (l % 9) * 1667 + 200;
     fd_stop_clock = 0;
     deadline = now_ps() + 200_000_000;
     #(1_000_000);

@@ -2995,6 +2995,7 @@ class tb_env;
 `include "tb/tb_tests_downstream.sv"
 `include "tb/tb_tests_host.sv"
 `include "tb/tb_tests_errlog.sv"
+`include "tb/tb_tests_link_reset.sv"
 `endif
 `include "tb/tb_tests_checks.sv"
 
@@ -3086,6 +3087,8 @@ class tb_env;
       "fetch_ecc_errors":                   test_fetch_ecc_errors();
       "table_repairs_and_moves":            test_table_repairs_and_moves();
       "table_read_bad_map":                 test_table_read_bad_map();
+      "core_reset_link_events":             test_core_reset_link_events();
+      "link_tx_reset_word_boundary":        test_link_tx_reset_word_boundary();
 `endif
       default: begin
         if (name.len() > 7 && name.substr(0, 6) == "script:")

@@ -167,15 +167,39 @@
   endfunction
 
   // Downstream frames of one session on its own port, or spread over the
-  // ports where the fetch fails before the port is compared
-  static task automatic fetch_frames(int index, int count, bit spread = 0);
+  // ports where the fetch fails before the port is compared. The frames of
+  // the last call are kept for their decisions.
+  static tb_frame fetched[$];
+
+  static task automatic fetch_frames(int index, int count, bit spread = 0, int payload = 0);
     tb_frame frame;
+    fetched.delete();
     for (int i = 0; i < count; i++) begin
-      frame = make_ds_frame(spread ? i % PORTS : sessions[index].iface, rand_range(20, 120), 0);
+      frame = make_ds_frame(spread ? i % PORTS : sessions[index].iface,
+                            payload > 0 ? payload : rand_range(20, 120), 0);
       frame.session = sessions[index].session;
+      fetched.push_back(frame);
       fd_send(frame);
     end
   endtask
+
+  // Decisions of the frames of the last fetch_frames call
+  static function automatic void fetch_decisions_check(string check, int forward, int reason, string what);
+    int wrong;
+    int first_wrong;
+    wrong = 0;
+    first_wrong = -1;
+    foreach (fetched[i])
+      if (fetched[i].decided_action != forward || fetched[i].decided_reason != reason) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = i;
+      end
+    if (first_wrong >= 0)
+      note($sformatf("[%s] frame id %0d decided forward %0d reason %0d", check, fetched[first_wrong].id,
+                     fetched[first_wrong].decided_action, fetched[first_wrong].decided_reason));
+    expect_value(check, wrong, 0, $sformatf("the count of the %0d frames %s not decided forward %0d reason %0d",
+                                            fetched.size(), what, forward, reason));
+  endfunction
 
   // Upstream frames of one session, then the maintenance run that its
   // queued requests start
@@ -504,8 +528,10 @@
   // Log capacity for map parity entries
   // ==========================================================================
 
-  // The log holds 512 entries of any kind, so 512 map parity errors are all
-  // logged and only the next one is lost (specification section 8.3)
+  // The log holds 512 entries of any kind, and a fetch's map parity entry is
+  // lost only while it is full (specification section 8.3, interface
+  // section 4.13). Of 514 map parity errors into the empty log, which is not
+  // read until the end, 512 are logged and 2 are lost and counted.
   static task automatic test_error_log_parity_fill();
     int          first;
     int unsigned words[$];
@@ -513,25 +539,26 @@
 
     errlog_start();
     bring_up(0);
-    wr(R_IRQ_STATUS, 32'hFFFF_FFFF);
     add_far_sessions(2, first);
     table_map_write(sessions[first].session, bad_parity_map(sessions[first].location));
+    wr(R_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_irq("capacity_empty", IRQ_ERRLOG_NONEMPTY, 0, "before the fetches");
 
-    fetch_frames(first, ERRLOG_DEPTH, 1);
+    fetch_frames(first, ERRLOG_DEPTH + 2, 1, 1);
     drain(300.0);
-    expect_register("capacity_map_errors", R_MAP_ERRORS, "MAP_ERRORS", ERRLOG_DEPTH, "after 512 map parity errors");
-    expect_register("capacity_overflows", R_ERRLOG_OVERFLOWS, "ERRLOG_OVERFLOWS", 0,
-                    "after 512 map parity errors into the empty log");
+    fetch_decisions_check("capacity_fetch_miss", 0, RSN_FETCH_MISS, "of a session whose map word fails parity");
+    expect_register("capacity_map_errors", R_MAP_ERRORS, "MAP_ERRORS", ERRLOG_DEPTH + 2, "after 514 map parity errors");
+    expect_register("capacity_overflows", R_ERRLOG_OVERFLOWS, "ERRLOG_OVERFLOWS", 2,
+                    "after 514 map parity errors into the empty log");
+    expect_irq("capacity_map_error", IRQ_MAP_ERROR, 1, "after the map parity errors");
+    expect_irq("capacity_nonempty", IRQ_ERRLOG_NONEMPTY, 1, "with the log holding entries");
 
-    fetch_frames(first, 1, 1);
-    drain(100.0);
-    expect_register("capacity_lost", R_ERRLOG_OVERFLOWS, "ERRLOG_OVERFLOWS", 1,
-                    "after a 513th map parity error");
-    expect_irq("capacity_map_error", IRQ_MAP_ERROR, 1, "after the 513th map parity error");
-
+    // The whole log and one word past it
     rd_burst(R_ERRLOG_POP, ERRLOG_DEPTH + 1, words);
     for (int i = 0; i < ERRLOG_DEPTH; i++) wanted.push_back(log_entry(2, sessions[first].session, 0));
     log_words_check("capacity_entries", words, wanted, 0);
+    wr(R_IRQ_STATUS, 1 << IRQ_ERRLOG_NONEMPTY);
+    expect_irq("capacity_emptied", IRQ_ERRLOG_NONEMPTY, 0, "after the log was read out");
     errlog_summary();
     final_checks(1, 2);
   endtask
@@ -540,59 +567,91 @@
   // ECC errors found by fetches
   // ==========================================================================
 
-  // A fetch corrects a single error in flight and queues a scrub of the slot
-  // it read, and drops the frame of an uncorrectable slot and queues its
-  // invalidation (specification sections 4.2, 8.3 and 9.4)
+  // A fetch corrects a single error in flight, forwards the frame and queues
+  // a scrub of the slot it read. It drops the frame of an uncorrectable slot
+  // as FETCH_MISS and queues its invalidation, which writes the all-zero
+  // word, clears the age mark, logs kind 1 and counts (specification
+  // sections 4.2, 8.3 and 9.4). The age mark is seen through the scanner
+  // after the entry is written back raw, because a raw write keeps the mark
+  // (section 9.3) and a valid entry without a mark is reported idle.
+  localparam int SLOT_FETCH = 12;
+
+  static task automatic fetch_scrub_check(int index, int bit_index, string suffix);
+    bit [127:0] clean_word;
+    bit [127:0] word;
+    clean_word = session_word(index);
+    word = clean_word;
+    word[bit_index] = ~word[bit_index];
+    table_raw_write(sessions[index].location, word);
+    fetch_frames(index, 2);
+    drain(100.0);
+    wait_us(20.0);
+    bng_maintenance_run();
+    fetch_decisions_check({"fetch_forwarded", suffix}, 1, RSN_NONE,
+                          $sformatf("of a slot with bit %0d flipped", bit_index));
+    expect_slot({"fetch_scrub", suffix}, sessions[index].location, clean_word,
+                $sformatf("after fetches of it with bit %0d flipped", bit_index));
+  endtask
+
   static task automatic test_fetch_ecc_errors();
-    int          first, corrected, damaged;
+    int          first, corrected, check_bit, damaged;
+    int          status;
     int          kind, slot_number, session;
     int unsigned value;
-    bit [127:0]  clean_word;
     bit [127:0]  word;
 
     errlog_start();
     bring_up(0);
-    add_far_sessions(4, first);
+    add_far_sessions(2, first);
     corrected = first;
-    damaged = first + 1;
+    check_bit = first + 1;
+    table_insert(bucket_key(SLOT_FETCH / 2), next_session_index++, 3, 7, status);
+    damaged = sessions.size() - 1;
+    if (status != ST_OK || sessions[damaged].location != SLOT_FETCH) begin
+      fail($sformatf("session for the double error: status %0d, slot %04h, slot %04h expected", status,
+                     sessions[damaged].location, SLOT_FETCH));
+      return;
+    end
     wr(R_IRQ_STATUS, 32'hFFFF_FFFF);
 
-    // Single error, scrub queued
-    clean_word = session_word(corrected);
-    word = clean_word;
-    word[50] = ~word[50];
-    table_raw_write(sessions[corrected].location, word);
-    fetch_frames(corrected, 1);
-    drain(100.0);
-    wait_us(20.0);
-    bng_maintenance_run();
-    expect_slot("fetch_scrub", sessions[corrected].location, clean_word, "after a fetch of a correctable slot");
-    expect_register("fetch_corrected", R_ECC_CORRECTED, "ECC_CORRECTED", 1, "after a fetch of a correctable slot");
-    expect_irq("fetch_irq_corrected", IRQ_ECC_CORRECTED, 1, "after a fetch of a correctable slot");
+    // Single errors, a data bit and a check bit, scrubs queued
+    fetch_scrub_check(corrected, 50, "");
+    fetch_scrub_check(check_bit, 124, "_check_bit");
+    expect_register("fetch_corrected", R_ECC_CORRECTED, "ECC_CORRECTED", 2, "after fetches of two correctable slots");
+    expect_irq("fetch_irq_corrected", IRQ_ECC_CORRECTED, 1, "after fetches of correctable slots");
 
     // Double error, invalidation queued
     word = session_word(damaged);
     word[40] = ~word[40];
     word[77] = ~word[77];
-    table_raw_write(sessions[damaged].location, word);
-    fetch_frames(damaged, 1);
+    table_raw_write(SLOT_FETCH, word);
+    fetch_frames(damaged, 2);
     drain(100.0);
     wait_us(20.0);
     bng_maintenance_run();
-    expect_slot("fetch_invalidation", sessions[damaged].location, 0, "after a fetch of an uncorrectable slot");
+    fetch_decisions_check("fetch_dropped", 0, RSN_FETCH_MISS, "of an uncorrectable slot");
+    expect_slot("fetch_invalidation", SLOT_FETCH, 0, "after fetches of an uncorrectable slot");
     expect_register("fetch_uncorrectable", R_ECC_UNCORR, "ECC_UNCORRECTABLE", 1,
-                    "after a fetch of an uncorrectable slot");
+                    "after fetches of an uncorrectable slot");
     expect_irq("fetch_irq_uncorrectable", IRQ_ECC_UNCORRECTABLE, 1, "after a fetch of an uncorrectable slot");
     rd(R_ERRLOG_POP, value);
     if (!bng_error_pop(kind, slot_number, session)) kind = -1;
-    expect_value("fetch_log", value, log_word(log_entry(1, 0, sessions[damaged].location)),
-                 "the error log entry after a fetch of an uncorrectable slot");
-    expect_value("fetch_model_log", {kind, slot_number}, {32'd1, sessions[damaged].location},
+    expect_value("fetch_log", value, log_word(log_entry(1, 0, SLOT_FETCH)),
+                 "the error log entry after fetches of an uncorrectable slot");
+    expect_value("fetch_model_log", {kind, slot_number}, {32'd1, 32'(SLOT_FETCH)},
                  "the model's kind and slot");
+    expect_register("fetch_log_once", R_ERRLOG_POP, "ERRLOG_POP", 0, "after the one entry of the invalidation");
 
-    // Scrubbed session both ways
+    // Age mark of the invalidated slot, through the scanner
+    expect_value("fetch_model_age", bng_age_mark(SLOT_FETCH), 0, "the model's age mark of the invalidated slot");
+    table_raw_write(SLOT_FETCH, session_word(damaged));
+    scan_past(SLOT_FETCH);
+    idle_reports_check("fetch_age_cleared");
+
+    // Scrubbed sessions both ways
     fetch_frames(corrected, 2);
     phy_send(session_frame_for(sessions[corrected].iface, corrected, 100, 0));
+    phy_send(session_frame_for(sessions[check_bit].iface, check_bit, 100, 0));
     drain(100.0);
     errlog_summary();
     final_checks(1, 2);
@@ -800,19 +859,23 @@
   // valid and passes parity, so that the host can see a damaged word before
   // it clears it (specification section 9.3, interface section 4.12)
   static task automatic test_table_read_bad_map();
-    int session;
+    int targets[$];
     int words[$];
     errlog_start();
     host_start();
-    session = 40;
-    words = '{32'h4000, map_word(1234) ^ 32'h4000, (map_word(77) & 32'h5FFF) ^ 32'h4000, 32'h0000};
+
+    // Words failing parity with the valid bit clear and set, then invalid
+    // words with good parity
+    targets = '{7400, 6063, 40, 40, 40, 40};
+    words = '{32'h1480, 32'h4A95, 32'h4000, map_word(1234) ^ 32'h4000, (map_word(77) & 32'h5FFF) ^ 32'h4000,
+              32'h0000};
     foreach (words[i]) begin
-      table_map_write(session, words[i]);
-      wr(16'h1006, session);
+      table_map_write(targets[i], words[i]);
+      wr(16'h1006, targets[i]);
       command_status($sformatf("bad_map_status_%0d", i), 2, ST_NOT_FOUND,
-                     $sformatf("TABLE_READ status with the map word %04h", words[i]));
+                     $sformatf("TABLE_READ status of session %0d with the map word %04h", targets[i], words[i]));
       expect_register($sformatf("bad_map_word_%0d", i), R_TBL_MAP, "TBL_MAP", words[i],
-                      $sformatf("after TABLE_READ of the map word %04h", words[i]));
+                      $sformatf("after TABLE_READ of session %0d with the map word %04h", targets[i], words[i]));
     end
     errlog_summary();
   endtask

@@ -128,10 +128,15 @@ The following are open.
    figure is assumed, because the family data sheet could not be read.
    Port 4's receive delay of 62 taps depends on where the placer puts its
    clock buffer.
-6. The test listed in tests/known_misses.txt fails against the RTL, with
-   its first failing check and the section it violates:
+6. The tests listed in tests/known_misses.txt fail against the RTL, each
+   with its first failing check and the section it violates:
    core_reset_first_cycle (upstream descriptor heads taken in core cycle 4
-   after a core reset, specification section 15.5 asks for the first).
+   after a core reset, specification section 15.5 asks for the first),
+   core_reset_link_events (a core reset clears the link status of the host
+   unit and raises LINK_DOWN and LINK_UP, specification section 15.3 and
+   interface section 4.3) and link_tx_reset_word_boundary (a link TX reset
+   stops the lanes and forwarded clock inside a word, specification
+   sections 13.2 and 15.3).
 7. Since commit 27570e3 a port's XOFF falls after a descriptor queue
    overflow only once its queue has drained below half (about 21 µs of
    64-byte frames), and the order in which the drop count reaches the
