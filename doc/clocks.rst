@@ -252,6 +252,7 @@ synchronizer. The crossings are listed below.
 23  TX buffer frames taken, Gray count  ``rgmii_tx_clk``  ``link_rx_sclk``  level, per bit
 24  port TX reset hold                  ``rgmii_tx_clk``  ``link_rx_sclk``  level
 25  descriptor queue drops, Gray count  ``core_clk``      ``rgmii_tx_clk``  level, per bit
+26  link TX gearing stop and start      ``core_clk``      ``link_tx_sclk``  level
 ==  ==================================  ================  ================  ================
 
 The FIFO pointer paths are bounded by the smaller of the two periods, so that
@@ -312,7 +313,9 @@ data.
 The reset domains and their sources are those of the Specification, section
 15.1. Every reset is asserted asynchronously and released by a reset
 synchronizer of two flops in the domain's own clock, listed below, so the
-release reaches every flop of the domain on the same edge.
+release reaches every flop of the domain on the same edge. The link TX reset
+reaches its domain only after the DDR cells have stopped at a word boundary
+(section 6.5).
 
 ===========  ===================  ================================================
 Domain       Synchronizer clock   Sources besides the board reset
@@ -334,7 +337,9 @@ address, enable and data registers carry no reset.
 
 The reset controller, the host unit and the missing-clock detectors run on
 ``core_clk`` and are reset only by the board reset, so the host can hold and
-release every other domain.
+release every other domain. The synchronizers that bring status levels and
+events into ``core_clk`` for them are on the board reset as well, so a core
+reset changes no status that the host reads and raises no link event.
 
 6.2  Board Reset
 ----------------
@@ -390,8 +395,8 @@ Cycle  Step
 9      CLKDIVF RST released, the edge clock still stopped
 13     STOP released, the divider starts from its reset phase
 17     DDR cell reset released into a two-flop synchronizer in the
-       divided clock, which releases ODDRX2F or IDDRX2F RST on its
-       second edge
+       divided clock, which releases IDDRX2F RST on its second edge
+       and ODDRX2F RST on its third
 21     domain reset released into the domain's synchronizer (section 6.1)
 =====  ================================================================
 
@@ -401,10 +406,42 @@ edge clock is stopped. In the project's CLKDIVF model it is then held low by
 the divider reset and restarts low, so each of its phases can only lengthen
 and no short pulse reaches the fabric. Logic on the same clock outside the
 link domain (the port units' buffer sides and the board-reset flops) sees
-the pause as missing edges only. STOP and the divider RST are driven by ``core_clk`` flops and are
-listed by the crossing report as hard-block controls. Each DDR cell reset
-and each domain reset is released by a synchronizer in the divided clock, so
-those resets are reset crossings of section 5 (crossing 20).
+the pause as missing edges only. STOP and the divider RST are driven by
+``core_clk`` flops and are listed by the crossing report as hard-block
+controls. The receive DDR cell reset and each domain reset are released by a
+reset synchronizer in the divided clock, so those resets are reset crossings
+of section 5 (crossing 20). The transmit side takes its DDR cell reset and
+the sequencer's started flag through level synchronizers (crossing 26).
+
+The transmit DDR cells enter reset at a word boundary. An asynchronous RST
+would clear the serializers in the middle of a word and end the forwarded
+clock early, and the peer would take the rest of that word as zeros. The
+steps are listed below in ``link_tx_sclk`` cycles from the edge at which the
+two-flop synchronizer first shows the request.
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+0      request seen in ``link_tx_sclk``
+1      framer told to send zero words
+2      last word taken by the ODDRX2F cells, with its forwarded clock
+3      last word on the lanes
+4      lanes and forwarded clock low, ODDRX2F RST asserted on cells
+       that hold only zeros
+5      link TX domain reset asserted, together with the RX buffer read
+       sides of the port units
+=====  ================================================================
+
+The domain therefore enters reset at most 7 divided-clock cycles (47 ns)
+after the controller asserts its reset, and the ODDRX2F cells are in reset
+within 40 ns. The controller holds a reset for at least two core cycles and
+the sequencer starts after its own two-flop synchronizer, so STOP comes no
+earlier than 5 core cycles (53 ns) after the assertion, when the cells are
+already in reset. The board reset and a loss of PLL B lock assert ODDRX2F
+RST and the domain reset at once, because no whole word can be promised
+without a locked clock. The receive DDR cells keep an asynchronous reset,
+because the link RX domain enters reset with them and takes nothing from a
+cut word.
 
 The order is the ECP5 start-up order for generic X2 gearing, in which
 CLKDIVF is reset with its edge clock stopped, the edge clock restarts after

@@ -1541,10 +1541,11 @@ link RX      Stops taking frames, finishes the frame being received, then resets
              sent normally. The link TX side sends training while the receiver is not
              aligned, so upstream frames wait in the RX buffers and are dropped there when
              a buffer is full.
-link TX      Finishes the link frame being sent, then resets. The lanes and the forwarded
-             clock are held low, so the peer sees its clock stop and retrains. Decisions
-             held inside the aggregator are lost, and their frames are dropped as unpaired
-             when a later decision of the port arrives. The link restarts with training.
+link TX      Finishes the link frame being sent, then resets. The last word is sent whole,
+             and the lanes and the forwarded clock are then held low, so the peer sees its
+             clock stop and retrains. Decisions held inside the aggregator are lost, and
+             their frames are dropped as unpaired when a later decision of the port
+             arrives. The link restarts with training.
 sram         Finishes the read-modify-writes in flight, then resets. The counter queue
              fills and then stalls the core, which stops taking descriptors until the
              release. No record is half written and no update is lost.

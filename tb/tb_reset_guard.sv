@@ -272,7 +272,7 @@ module tb_reset_guard;
   tb_reset_guard_port #(.NAME("link queue RAM"), .DOMAIN(LINK_TX)) queue_ram (
     .clk          (`TB_DUT.link.tx_core.aggregator.queue_ram.clk),
     .write        (`TB_DUT.link.tx_core.aggregator.queue_ram.wr_en),
-    .arst_n       (`TB_DUT.domain_arst_n[LINK_TX]),
+    .arst_n       (`TB_DUT.link_tx_domain_arst_n),
     .board_arst_n (`TB_DUT.board_arst_n),
     .hold         (`TB_DUT.reset_control.hold[LINK_TX]),
     .timed_out    (`TB_DUT.reset_control.domain_drain_timeout[LINK_TX])
@@ -281,7 +281,7 @@ module tb_reset_guard;
   tb_reset_guard_port #(.NAME("punt buffer"), .DOMAIN(LINK_TX)) punt_buffer (
     .clk          (`TB_DUT.link.tx_core.punt_buffer.storage.wr_clk),
     .write        (`TB_DUT.link.tx_core.punt_buffer.storage.wr_en),
-    .arst_n       (`TB_DUT.domain_arst_n[LINK_TX]),
+    .arst_n       (`TB_DUT.link_tx_domain_arst_n),
     .board_arst_n (`TB_DUT.board_arst_n),
     .hold         (`TB_DUT.reset_control.hold[LINK_TX]),
     .timed_out    (`TB_DUT.reset_control.domain_drain_timeout[LINK_TX])
@@ -291,7 +291,7 @@ module tb_reset_guard;
   tb_reset_guard_port #(.NAME("aggregator queue write"), .DOMAIN(LINK_TX)) aggregator_queue_write (
     .clk          (`TB_DUT.link.tx_core.aggregator.clk),
     .write        (`TB_DUT.link.tx_core.aggregator.queue_write),
-    .arst_n       (`TB_DUT.domain_arst_n[LINK_TX]),
+    .arst_n       (`TB_DUT.link_tx_domain_arst_n),
     .board_arst_n (`TB_DUT.board_arst_n),
     .hold         (`TB_DUT.reset_control.hold[LINK_TX]),
     .timed_out    (`TB_DUT.reset_control.domain_drain_timeout[LINK_TX])
@@ -300,7 +300,7 @@ module tb_reset_guard;
   tb_reset_guard_port #(.NAME("aggregator punt write"), .DOMAIN(LINK_TX)) aggregator_punt_write (
     .clk          (`TB_DUT.link.tx_core.aggregator.clk),
     .write        (`TB_DUT.link.tx_core.aggregator.punt_valid),
-    .arst_n       (`TB_DUT.domain_arst_n[LINK_TX]),
+    .arst_n       (`TB_DUT.link_tx_domain_arst_n),
     .board_arst_n (`TB_DUT.board_arst_n),
     .hold         (`TB_DUT.reset_control.hold[LINK_TX]),
     .timed_out    (`TB_DUT.reset_control.domain_drain_timeout[LINK_TX])
@@ -370,7 +370,7 @@ module tb_reset_guard;
         end
       end
       forever begin
-        @(negedge `TB_DUT.domain_arst_n[LINK_TX]);
+        @(negedge `TB_DUT.link_tx_domain_arst_n);
         if (`TB_DUT.board_arst_n === 1'b1 && `TB_DUT.reset_control.hold[LINK_TX] !== 1'b1) begin
           force `TB_DUT.link.tx_core.punt_buffer.storage.wr_en = 1'b1;
           repeat (2) @(posedge `TB_DUT.link.tx_core.punt_buffer.storage.wr_clk);

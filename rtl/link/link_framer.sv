@@ -21,6 +21,7 @@ module link_framer
   input  logic        train_request,
   input  logic [7:0]  local_xoff,
   input  logic        local_aligned,
+  input  logic        blank,
 
   output logic [63:0] link_word,
   output logic        training,
@@ -497,7 +498,9 @@ module link_framer
       control_8 <= (info[7].kind == SLOT_CONTROL);
       word_9    <= word_8;
       control_9 <= control_8;
-      link_word <= control_9 ? {word_9[63:8], crc8_9} : word_9;
+      // Zero words while the transmit gearing stops
+      link_word <= blank     ? '0 :
+                   control_9 ? {word_9[63:8], crc8_9} : word_9;
     end
   end
 

@@ -7,6 +7,7 @@ module link_io
 (
   input  logic                  core_clk,
   input  logic                  tx_arst_n,
+  input  logic                  tx_cut_arst_n,
   input  logic                  rx_arst_n,
   output logic                  tx_started,
   output logic                  rx_started,
@@ -14,6 +15,7 @@ module link_io
   input  logic                  link_tx_eclk,
   output logic                  link_tx_sclk,
   input  logic [LINK_W-1:0]     tx_word,
+  output logic                  tx_blank,
   output logic                  link_tx_clk,
   output logic [LINK_LANES-1:0] link_tx_data,
 
@@ -50,7 +52,6 @@ module link_io
   logic [1:0] started;
 
   assign side_arst_n = {rx_arst_n, tx_arst_n};
-  assign tx_started  = started[0];
   assign rx_started  = started[1];
 
   for (genvar side = 0; side < 2; side++) begin : g_start
@@ -85,7 +86,6 @@ module link_io
   // ==========================================================================
 
   logic tx_eclk;
-  logic tx_ddr_rst_n;
 
   ECLKSYNCB tx_eclk_sync (
     .ECLKI (link_tx_eclk),
@@ -100,11 +100,60 @@ module link_io
     .CDIVX   (link_tx_sclk)
   );
 
-  reset_sync tx_ddr_reset (
+  // The DDR cells enter reset on a link_tx_sclk edge, never straight from
+  // the sequencer, because an asynchronous RST cuts the word being sent and
+  // the forwarded clock with it. The framer sends zeros first (tx_blank),
+  // RST clears cells that hold only zeros, and the domain reset follows a
+  // cycle later. A board reset or a loss of PLL B lock still cuts at once.
+  logic       tx_cut_rst_n;
+  logic       tx_released;
+  logic       tx_started_sync;
+  logic [3:0] tx_stop;
+  logic       tx_clock_run;
+  logic       tx_live;
+
+  reset_sync tx_cut_reset (
     .clk    (link_tx_sclk),
-    .arst_n (ddr_released[0]),
-    .rst_n  (tx_ddr_rst_n)
+    .arst_n (tx_cut_arst_n),
+    .rst_n  (tx_cut_rst_n)
   );
+
+  cdc_sync released_tx_sync (
+    .clk   (link_tx_sclk),
+    .rst_n (tx_cut_rst_n),
+    .d     (ddr_released[0]),
+    .q     (tx_released)
+  );
+
+  cdc_sync started_tx_sync (
+    .clk   (link_tx_sclk),
+    .rst_n (tx_cut_rst_n),
+    .d     (started[0]),
+    .q     (tx_started_sync)
+  );
+
+  always_ff @(posedge link_tx_sclk or negedge tx_cut_rst_n) begin
+    if (!tx_cut_rst_n) begin
+      tx_stop      <= '1;
+      tx_clock_run <= 1'b0;
+      tx_live      <= 1'b0;
+    end else begin
+      if (tx_released) begin
+        tx_stop      <= '0;
+        tx_clock_run <= 1'b1;
+      end else begin
+        tx_stop      <= {tx_stop[2:0], 1'b1};
+        tx_clock_run <= !tx_stop[0];
+      end
+      tx_live <= !tx_stop[3] && (tx_live || tx_started_sync);
+    end
+  end
+
+  // The sequencer releases the domain, and tx_live holds it out of reset
+  // after a new request until the DDR cells are in reset. Only one of the
+  // two terms changes at a time, so the OR cannot glitch.
+  assign tx_blank   = tx_stop[0];
+  assign tx_started = started[0] || tx_live;
 
   // The forwarded clock sends 1010, so its edges line up with the data
   // bits. A link TX reset holds the lanes and the clock low, so the peer
@@ -112,10 +161,10 @@ module link_io
   ODDRX2F tx_clock_out (
     .SCLK (link_tx_sclk),
     .ECLK (tx_eclk),
-    .RST  (!tx_ddr_rst_n),
-    .D0   (1'b1),
+    .RST  (tx_stop[3]),
+    .D0   (tx_clock_run),
     .D1   (1'b0),
-    .D2   (1'b1),
+    .D2   (tx_clock_run),
     .D3   (1'b0),
     .Q    (link_tx_clk)
   );
@@ -124,7 +173,7 @@ module link_io
     ODDRX2F data_out (
       .SCLK (link_tx_sclk),
       .ECLK (tx_eclk),
-      .RST  (!tx_ddr_rst_n),
+      .RST  (tx_stop[3]),
       .D0   (tx_word[4*l]),
       .D1   (tx_word[4*l+1]),
       .D2   (tx_word[4*l+2]),
@@ -153,6 +202,8 @@ module link_io
     .CDIVX   (link_rx_sclk)
   );
 
+  // The receive DDR cells may enter reset in the middle of a word, because
+  // the link RX domain enters reset with them and uses nothing they hold.
   logic rx_ddr_rst_n;
 
   reset_sync rx_ddr_reset (

@@ -37,6 +37,7 @@ module link_tx_core
   input  logic                    remote_aligned,
   input  logic [LEN_W-1:0]        core_snap_length,
 
+  input  logic                    link_blank,
   output logic [LINK_W-1:0]       link_word,
   output logic                    training,
   output logic [NUM_PORTS-1:0]    ev_unpaired,
@@ -238,6 +239,7 @@ module link_tx_core
     .train_request (train_request),
     .local_xoff    (local_xoff),
     .local_aligned (rx_aligned),
+    .blank         (link_blank),
     .link_word     (link_word),
     .training      (training),
     .idle          (framer_idle)

@@ -17,9 +17,11 @@ module link_unit
   input  logic                    core_clk,
 
   input  logic                    board_arst_n,
+  input  logic                    pll_b_locked,
   input  logic                    link_tx_arst_n,
   input  logic                    link_rx_arst_n,
   input  logic                    core_arst_n,
+  output logic                    link_tx_domain_arst_n,
 
   input  logic                    tx_quiesce,
   output logic                    tx_drained,
@@ -84,8 +86,12 @@ module link_unit
   logic rx_rst_n, rx_board_rst_n;
   logic core_rst_n, core_board_rst_n;
 
-  // A link domain leaves reset once its gearing has started (link_io)
+  // A link domain leaves reset once its gearing has started, and the link
+  // TX domain enters it once its DDR cells have stopped (link_io). The port
+  // units read their RX buffers in link TX and take the same reset.
   logic tx_started, rx_started;
+
+  assign link_tx_domain_arst_n = tx_started;
 
   reset_sync tx_reset_sync         (.clk(link_tx_sclk), .arst_n(tx_started),                     .rst_n(tx_rst_n));
   reset_sync tx_board_reset_sync   (.clk(link_tx_sclk), .arst_n(board_arst_n),                   .rst_n(tx_board_rst_n));
@@ -99,6 +105,7 @@ module link_unit
   // ==========================================================================
 
   logic [LINK_W-1:0]     tx_word;
+  logic                  tx_blank;
   logic [LINK_W-1:0]     rx_raw;
   logic [LINK_LANES-1:0] delay_loadn;
   logic [LINK_LANES-1:0] delay_move;
@@ -107,12 +114,14 @@ module link_unit
   link_io io (
     .core_clk        (core_clk),
     .tx_arst_n       (link_tx_arst_n && board_arst_n),
+    .tx_cut_arst_n   (pll_b_locked && board_arst_n),
     .rx_arst_n       (link_rx_arst_n && board_arst_n),
     .tx_started      (tx_started),
     .rx_started      (rx_started),
     .link_tx_eclk    (link_tx_eclk),
     .link_tx_sclk    (link_tx_sclk),
     .tx_word         (tx_word),
+    .tx_blank        (tx_blank),
     .link_tx_clk     (link_tx_clk),
     .link_tx_data    (link_tx_data),
     .link_rx_clk     (link_rx_clk),
@@ -180,6 +189,7 @@ module link_unit
     .rx_aligned       (tx_rx_aligned),
     .remote_aligned   (tx_remote_aligned),
     .core_snap_length (cfg_snap_length),
+    .link_blank       (tx_blank),
     .link_word        (tx_word),
     .training         (tx_training),
     .ev_unpaired      (tx_unpaired),
@@ -235,14 +245,17 @@ module link_unit
   // Status and events into core
   // ==========================================================================
 
-  cdc_sync #(.WIDTH(NUM_PORTS)) remote_xoff_core_sync (.clk(core_clk), .rst_n(core_rst_n), .d(rx_remote_xoff), .q(remote_xoff));
-  cdc_sync                      link_up_core_sync     (.clk(core_clk), .rst_n(core_rst_n), .d(rx_link_up),     .q(link_up));
-  cdc_sync                      aligned_core_sync     (.clk(core_clk), .rst_n(core_rst_n), .d(rx_aligned),     .q(link_rx_aligned));
-  cdc_sync                      peer_core_sync        (.clk(core_clk), .rst_n(core_rst_n), .d(rx_remote_aligned), .q(link_peer_aligned));
-  cdc_sync                      training_core_sync    (.clk(core_clk), .rst_n(core_rst_n), .d(tx_training),    .q(link_training));
+  // These synchronizers feed the host unit, which only the board reset
+  // reaches, so they are on the board reset too. A core reset of them
+  // would raise LINK_DOWN and LINK_UP while the link stays aligned.
+  cdc_sync #(.WIDTH(NUM_PORTS)) remote_xoff_core_sync (.clk(core_clk), .rst_n(core_board_rst_n), .d(rx_remote_xoff),    .q(remote_xoff));
+  cdc_sync                      link_up_core_sync     (.clk(core_clk), .rst_n(core_board_rst_n), .d(rx_link_up),        .q(link_up));
+  cdc_sync                      aligned_core_sync     (.clk(core_clk), .rst_n(core_board_rst_n), .d(rx_aligned),        .q(link_rx_aligned));
+  cdc_sync                      peer_core_sync        (.clk(core_clk), .rst_n(core_board_rst_n), .d(rx_remote_aligned), .q(link_peer_aligned));
+  cdc_sync                      training_core_sync    (.clk(core_clk), .rst_n(core_board_rst_n), .d(tx_training),       .q(link_training));
 
-  // Both sides of the event crossings run on the board reset. A domain
-  // reset of the toggle flop would read as one more event.
+  // Both sides of the event crossings run on the board reset as well. A
+  // domain reset of the toggle flop would read as one more event.
   link_event_sync crc_error_sync    (.src_clk(link_rx_sclk), .src_rst_n(rx_board_rst_n), .src_event(rx_crc_error),    .dst_clk(core_clk), .dst_rst_n(core_board_rst_n), .dst_pulse(ev_crc_error));
   link_event_sync cw_error_sync     (.src_clk(link_rx_sclk), .src_rst_n(rx_board_rst_n), .src_event(rx_cw_error),     .dst_clk(core_clk), .dst_rst_n(core_board_rst_n), .dst_pulse(ev_cw_error));
   link_event_sync realign_sync      (.src_clk(link_rx_sclk), .src_rst_n(rx_board_rst_n), .src_event(rx_realign),      .dst_clk(core_clk), .dst_rst_n(core_board_rst_n), .dst_pulse(ev_realign));

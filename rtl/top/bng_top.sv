@@ -266,6 +266,11 @@ module bng_top
   assign rx_arst_n      = domain_arst_n[DOMAIN_RX_0 +: NUM_PORTS];
   assign tx_arst_n      = domain_arst_n[DOMAIN_TX_0 +: NUM_PORTS];
 
+  // The link unit asserts the link TX domain reset once its gearing has
+  // stopped at a word boundary. The RX buffer read sides take the same
+  // reset, so that they enter it together with their reader.
+  logic                 link_tx_domain_arst_n;
+
   // ==========================================================================
   // Board reset in each clock
   // ==========================================================================
@@ -489,7 +494,7 @@ module bng_top
       .rx_arst_n          (rx_arst_n[p]),
       .tx_arst_n          (tx_arst_n[p]),
       .core_arst_n        (core_arst_n),
-      .link_tx_arst_n     (link_tx_arst_n),
+      .link_tx_arst_n     (link_tx_domain_arst_n),
       .link_rx_arst_n     (link_rx_arst_n),
       .rx_quiesce         (rx_quiesce[p]),
       .rx_drained         (rx_drained[p]),
@@ -578,9 +583,11 @@ module bng_top
     .link_rx_sclk    (link_rx_sclk),
     .core_clk        (core_clk),
     .board_arst_n    (board_arst_n),
+    .pll_b_locked    (pll_b_locked),
     .link_tx_arst_n  (link_tx_arst_n),
     .link_rx_arst_n  (link_rx_arst_n),
     .core_arst_n     (core_arst_n),
+    .link_tx_domain_arst_n (link_tx_domain_arst_n),
     .tx_quiesce      (link_tx_quiesce),
     .tx_drained      (link_tx_drained),
     .rx_quiesce      (link_rx_quiesce),
