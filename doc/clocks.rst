@@ -245,7 +245,7 @@ synchronizer. The crossings are listed below.
 16  missing-clock toggles               ``rgmii_rxc[p]``  ``core_clk``      level
 17  missing-clock toggle, link          ``link_rx_sclk``  ``core_clk``      level
 18  PLL lock                            PLL A, PLL B      ``core_clk``      level
-19  quiesce request and drained report  ``core_clk``      each domain       level, both ways
+19  quiesce and halt, drained report    ``core_clk``      each domain       level, both ways
 20  domain resets                       ``core_clk``      each domain       reset
 21  board reset                         ``board_rst_n``   every domain      reset
 22  host SPI inputs                     pins              ``core_clk``      level
@@ -357,10 +357,12 @@ section 15.6.
 Every other reset runs the sequence of the Specification, section 15.2. The
 controller raises the domain's quiesce request, the domain finishes its
 pipelines, disables its RAM ports synchronously and reports drained, and the
-controller then asserts the reset, or after DRAIN_TIMEOUT core cycles. A core
-reset first waits for the maintenance engine's command boundary. The release
-is synchronous in the domain's clock. The sequence uses three crossings of
-section 5: the quiesce request into the domain, the drained report back to the
+controller then asserts the reset. After DRAIN_TIMEOUT core cycles the core
+and link domains are reset at once, while a port TX domain is halted and the
+port and sram domains are still reset on drained. A core reset first waits
+for the maintenance engine's command boundary. The release is synchronous in
+the domain's clock. The sequence uses three crossings of section 5: the
+quiesce and halt requests into the domain, the drained report back to the
 core and the reset itself.
 
 6.4  Missing Clock

@@ -239,10 +239,12 @@ Bits    Domain
 Writing 1 to a RESET_REQ bit starts the reset sequence of that domain. The
 reset controller stops new requests into the domain, waits until the domain
 reports that it has drained (or until DRAIN_TIMEOUT core cycles have passed,
-which sets IRQ_STATUS.DRAIN_TIMEOUT), and then asserts the reset. A core
+which sets IRQ_STATUS.DRAIN_TIMEOUT), and then asserts the reset. After a
+time-out a port or sram domain is still reset only once its frame or counter
+update in progress has ended (Specification, section 15.2). A core
 reset always waits for the table's command boundary and starts its time-out
 only there. The reset value of DRAIN_TIMEOUT (87 us) covers the drain of a
-full TX buffer. The reset
+full TX buffer while the forwarding device honours XOFF. The reset
 stays asserted while the bit is 1. Writing 0 releases it synchronously in the
 domain's own clock. A domain is also held in reset while its clock is missing
 or its PLL is unlocked, whatever RESET_REQ holds. RESET_STATUS shows the
@@ -392,7 +394,10 @@ inject FIFO (512 words of 32 bits in the port) as fast as the port accepts it,
 marking the last word with its byte count. The port sends the frame as
 written, padded with zeros to 60 bytes if shorter, with the FCS appended,
 between two frames from its TX buffer. A staged frame is never cut: if the
-port's FIFO is full or its TX side is in reset, the copy waits.
+port's FIFO is full or its TX side is in reset, the copy waits. The copy also
+waits while the core domain drains or is in reset, and after a core reset it
+starts again from the first word, because the reset drops the part already
+copied.
 
 ======== =============== ====== ============ =====================================================
 Address  Name            Access Reset        Fields

@@ -1477,14 +1477,19 @@ that no RAM sees a write while its address bits clear at different times.
 1. The controller raises the domain's quiesce request. The domain stops
    taking new work, finishes what is inside its pipelines, disables every RAM
    port synchronously and then reports drained.
-2. The controller asserts the reset when drained is seen, or after
-   DRAIN_TIMEOUT core cycles (IRQ DRAIN_TIMEOUT). A core reset waits in
-   addition for the maintenance engine's command boundary before the time-out
-   starts.
+2. The controller asserts the reset when drained is seen. If drained is not
+   seen within DRAIN_TIMEOUT core cycles, the controller raises IRQ
+   DRAIN_TIMEOUT. A core, link RX or link TX reset then asserts at once. A
+   port TX domain is halted, starts no further frame and reports drained
+   after the frame on the wire, and every port and sram reset still waits
+   for drained, so a time-out cuts no frame of a port and no counter update.
+   The wait after the time-out is at most one maximum frame with its gap and
+   the crossings (12.5 us at 1 Gb/s). A core reset waits in addition for the
+   maintenance engine's command boundary before the time-out starts.
 3. The reset stays asserted while the request stands or the clock is
-   missing, and is then released synchronously. The quiesce request falls
-   one core cycle before the release, so the domain can accept a transfer in
-   the first cycle after the release.
+   missing, and is then released synchronously. The quiesce and halt
+   requests fall one core cycle before the release, so the domain can accept
+   a transfer in the first cycle after the release.
 
 RAM address, data and enable registers are never on an asynchronous reset.
 A missing clock cannot drain, so its reset is asserted at once. Its RAMs see
@@ -1534,7 +1539,8 @@ port TX p    Sends XOFF for the port and makes its TX buffer refuse new frames
              (TX_BUFFER_DROPS) from the request until the release. The drain sends every
              frame of the TX buffer whose decision arrives, then the reset asserts. Frames
              left by a time-out stay in the buffer with their decisions and are sent after
-             the release. rgmii_txc keeps running and rgmii_tx_ctl is low during the reset.
+             the release. Injected frames are not sent during the drain and wait in the
+             inject FIFO. rgmii_txc keeps running and rgmii_tx_ctl is low during the reset.
              Other ports are not affected.
 link RX      Stops taking frames, finishes the frame being received, then resets. A frame
              cut by a missing clock is discarded. Committed frames in the TX buffers are

@@ -7,6 +7,8 @@ module host_inject
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 core_running,
+  input  logic                 core_in_reset,
 
   input  logic                 stage_write,
   input  logic [8:0]           stage_index,
@@ -31,22 +33,34 @@ module host_inject
   // again only when the port takes the word, so the data stays stable
   // while the port is not ready.
 
-  logic       ram_read;
-  logic [8:0] ram_read_index;
-  logic [1:0] last_bytes;
-  logic       offer;
-  logic       accepted;
+  logic        ram_read;
+  logic [8:0]  ram_read_index;
+  logic [10:0] frame_words;
+  logic [1:0]  last_bytes;
+  logic        offer;
+  logic        offered;
+  logic        accepted;
+  logic        restart;
+  logic        reload;
 
-  assign accepted = offer && inj_ready[busy_port];
+  // The inject writers belong to the core domain. No word is offered while
+  // the core drains or is in reset, so no write meets the reset. A reset
+  // drops the writer's partial frame, so a copy that sees it starts again
+  // from word 0 when the core runs again.
+  assign offered  = offer && core_running && !restart;
+  assign accepted = offered && inj_ready[busy_port];
+  assign reload   = restart && core_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy           <= 1'b0;
       busy_port      <= '0;
       words_left     <= '0;
+      frame_words    <= '0;
       last_bytes     <= '0;
       offer          <= 1'b0;
       done           <= 1'b0;
+      restart        <= 1'b0;
       ram_read_index <= '0;
     end else begin
       done <= 1'b0;
@@ -56,10 +70,17 @@ module host_inject
           busy           <= 1'b1;
           busy_port      <= port;
           words_left     <= (length + 11'd3) >> 2;
+          frame_words    <= (length + 11'd3) >> 2;
           last_bytes     <= length[1:0];
           ram_read_index <= 9'd1;
         end
+      end else if (reload) begin
+        restart        <= 1'b0;
+        offer          <= 1'b0;
+        words_left     <= frame_words;
+        ram_read_index <= 9'd1;
       end else begin
+        if (core_in_reset) restart <= 1'b1;
         if (ram_read) ram_read_index <= ram_read_index + 9'd1;
         if (!offer) offer <= 1'b1;
         if (accepted) begin
@@ -74,9 +95,9 @@ module host_inject
     end
   end
 
-  // Word 0 is read with the start, each later word with the acceptance of
-  // the one before.
-  assign ram_read = (!busy && start) || (accepted && words_left != 11'd1);
+  // Word 0 is read with the start or the reload, each later word with the
+  // acceptance of the one before.
+  assign ram_read = (!busy && start) || reload || (accepted && words_left != 11'd1);
 
   sdp_ram #(
     .ADDR_W (9),
@@ -88,13 +109,13 @@ module host_inject
     .wr_data (stage_data),
     .rd_clk  (clk),
     .rd_en   (ram_read),
-    .rd_addr (!busy ? 9'd0 : ram_read_index),
+    .rd_addr ((!busy || reload) ? 9'd0 : ram_read_index),
     .rd_data (inj_data)
   );
 
   always_comb begin
     inj_valid            = '0;
-    inj_valid[busy_port] = offer;
+    inj_valid[busy_port] = offered;
   end
 
   assign inj_last  = words_left == 11'd1;

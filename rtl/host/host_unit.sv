@@ -365,23 +365,25 @@ module host_unit
   logic                 inject_done;
 
   host_inject inject (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .stage_write (stage_write),
-    .stage_index (access_address[8:0]),
-    .stage_data  (access_wdata),
-    .start       (inject_start),
-    .length      (access_wdata[10:0]),
-    .port        (access_wdata[18:16]),
-    .busy        (inject_busy),
-    .busy_port   (inject_port),
-    .words_left  (inject_words_left),
-    .done        (inject_done),
-    .inj_valid   (inj_valid),
-    .inj_data    (inj_data),
-    .inj_last    (inj_last),
-    .inj_bytes   (inj_bytes),
-    .inj_ready   (inj_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_running  (core_available),
+    .core_in_reset (core_in_reset),
+    .stage_write   (stage_write),
+    .stage_index   (access_address[8:0]),
+    .stage_data    (access_wdata),
+    .start         (inject_start),
+    .length        (access_wdata[10:0]),
+    .port          (access_wdata[18:16]),
+    .busy          (inject_busy),
+    .busy_port     (inject_port),
+    .words_left    (inject_words_left),
+    .done          (inject_done),
+    .inj_valid     (inj_valid),
+    .inj_data      (inj_data),
+    .inj_last      (inj_last),
+    .inj_bytes     (inj_bytes),
+    .inj_ready     (inj_ready)
   );
 
   // ==========================================================================

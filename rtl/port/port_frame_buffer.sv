@@ -25,7 +25,8 @@ module port_frame_buffer #(
   output logic              head_valid,
   output logic [WIDTH-1:0]  head_data,
   input  logic              head_pop,
-  output logic              fetch_idle
+  output logic              fetch_idle,
+  output logic              empty
 );
 
   // A word reaches the queue two cycles after its fetch, through the RAM's
@@ -161,6 +162,10 @@ module port_frame_buffer #(
   assign head_data  = entry[0];
   assign pop        = (head_pop && valid_q) || skip;
   assign fetch_idle = !fetched && !arriving;
+
+  // No committed word left to read. has_one is a cycle old, but a fetch in
+  // that cycle shows in fetched, so the flag never hides an unread word.
+  assign empty = !has_one && !fetched && !arriving && !filled[0];
 
   // Two or more words are available exactly when the commit pointer is
   // neither the fetch pointer nor the one after it, so no count is formed.

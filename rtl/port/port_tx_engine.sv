@@ -9,6 +9,7 @@ module port_tx_engine
   input  logic        board_rst_n,
   input  logic        rst_n,
   input  logic        quiesce,
+  input  logic        halt,
   output logic        drained,
 
   // TX buffer head
@@ -17,6 +18,7 @@ module port_tx_engine
   output logic        buffer_pop,
   output logic        buffer_fetch_enable,
   input  logic        buffer_idle,
+  input  logic        buffer_empty,
 
   // Inject buffer head
   input  logic        inject_valid,
@@ -74,6 +76,7 @@ module port_tx_engine
   logic [5:0]    position;
   logic [2:0]    lane;
   logic          advance;
+  logic          stopped;
 
   // ==========================================================================
   // Configuration capture
@@ -110,6 +113,7 @@ module port_tx_engine
   logic             decision_forward;
   logic             head_not_newer;
   logic             can_start;
+  logic             inject_first;
   logic             start_inject;
   logic             start_rewrap;
   logic             start_skip;
@@ -170,12 +174,15 @@ module port_tx_engine
   end
 `endif
 
-  assign can_start        = state == ENGINE_IDLE && !quiesce;
-  assign start_inject     = can_start && inject_valid;
-  assign start_rewrap     = can_start && !inject_valid && pair_ready && pair_rewrap;
-  assign start_skip       = can_start && !inject_valid && pair_ready && pair_skip;
-  assign skip_unpaired    = can_start && !inject_valid && pair_ready && pair_unpaired;
-  assign discard_decision = can_start && !inject_valid && pair_ready && pair_discard;
+  // A drain takes the TX buffer's frames only, and injected frames wait in
+  // their FIFO for the release
+  assign can_start        = state == ENGINE_IDLE && !stopped && !halt;
+  assign inject_first     = inject_valid && !quiesce;
+  assign start_inject     = can_start && inject_first;
+  assign start_rewrap     = can_start && !inject_first && pair_ready && pair_rewrap;
+  assign start_skip       = can_start && !inject_first && pair_ready && pair_skip;
+  assign skip_unpaired    = can_start && !inject_first && pair_ready && pair_unpaired;
+  assign discard_decision = can_start && !inject_first && pair_ready && pair_discard;
 
   // ==========================================================================
   // Frames of descriptors dropped by the queue
@@ -270,25 +277,23 @@ module port_tx_engine
   assign word_end  = word_left == 3'd0;
   assign frame_end = word_end && word_eof;
 
+  // An injected frame starts in PHASE_PAYLOAD, so it is padded like a
+  // re-wrapped one
   always_comb begin
     next_byte = word[8*lane +: 8];
-    if (is_inject) begin
-      next_last = frame_end;
-    end else begin
-      case (phase)
-        PHASE_HEADER: begin
-          next_byte = header[7:0];
-          next_last = 1'b0;
-        end
-        PHASE_PAYLOAD: begin
-          next_last = frame_end && position_done;
-        end
-        default: begin
-          next_byte = 8'h00;
-          next_last = position_done;
-        end
-      endcase
-    end
+    case (phase)
+      PHASE_HEADER: begin
+        next_byte = header[7:0];
+        next_last = 1'b0;
+      end
+      PHASE_PAYLOAD: begin
+        next_last = frame_end && position_done;
+      end
+      default: begin
+        next_byte = 8'h00;
+        next_last = position_done;
+      end
+    endcase
   end
 
   // The MAC takes the presented byte; the next one is formed in the same cycle
@@ -341,7 +346,7 @@ module port_tx_engine
   assign inject_pop = pop_inject;
   assign decision_pop = pop_decision;
 
-  assign buffer_fetch_enable = !quiesce || state != ENGINE_IDLE;
+  assign buffer_fetch_enable = !stopped;
   assign inject_fetch_enable = !quiesce || state != ENGINE_IDLE;
   assign frame_ready         = state == ENGINE_SEND;
 
@@ -396,6 +401,7 @@ module port_tx_engine
 
         ENGINE_ACT: begin
           is_inject <= action_inject;
+          if (action_inject) phase <= PHASE_PAYLOAD;
           if (action_inject || action_rewrap) begin
             state <= ENGINE_PRIME;
           end else if (action_skip) begin
@@ -427,24 +433,20 @@ module port_tx_engine
         header_final  <= position == 6'(HEADER_BYTES - 2);
         position_done <= position >= 6'(MIN_BYTES - 2);
 
-        if (is_inject) begin
-          lane <= word_end ? 3'd0 : lane + 1'b1;
-        end else begin
-          case (phase)
-            PHASE_HEADER: begin
-              lane <= '0;
-              if (header_final) begin
-                if (context_empty) phase <= PHASE_PAD;
-                else               phase <= PHASE_PAYLOAD;
-              end
+        case (phase)
+          PHASE_HEADER: begin
+            lane <= '0;
+            if (header_final) begin
+              if (context_empty) phase <= PHASE_PAD;
+              else               phase <= PHASE_PAYLOAD;
             end
-            PHASE_PAYLOAD: begin
-              lane <= word_end ? 3'd0 : lane + 1'b1;
-              if (frame_end) phase <= PHASE_PAD;
-            end
-            default: ;
-          endcase
-        end
+          end
+          PHASE_PAYLOAD: begin
+            lane <= word_end ? 3'd0 : lane + 1'b1;
+            if (frame_end) phase <= PHASE_PAD;
+          end
+          default: ;
+        endcase
       end
     end
   end
@@ -453,9 +455,19 @@ module port_tx_engine
   // Drain
   // ==========================================================================
 
+  // Under quiesce the engine goes on sending the TX buffer's frames as
+  // their decisions arrive, and stops once the buffer is empty. On halt,
+  // which the reset controller raises when the drain times out, it stops
+  // after the frame in progress, so the reset never cuts a frame. A stop
+  // holds until quiesce falls, because the controller sees drained late.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) drained <= 1'b0;
-    else        drained <= quiesce && state == ENGINE_IDLE && mac_idle && buffer_idle && inject_idle;
+    if (!rst_n) begin
+      stopped <= 1'b0;
+      drained <= 1'b0;
+    end else begin
+      stopped <= quiesce && (stopped || (state == ENGINE_IDLE && (halt || buffer_empty)));
+      drained <= quiesce && stopped && mac_idle && buffer_idle && inject_idle;
+    end
   end
 
   logic unused_bits;

@@ -35,6 +35,7 @@ module port_unit
   input  logic         rx_quiesce,
   output logic         rx_drained,
   input  logic         tx_quiesce,
+  input  logic         tx_halt,
   output logic         tx_drained,
 
   // Core side
@@ -192,6 +193,7 @@ module port_unit
   logic                     rx_ev_overflow;
   logic [71:0]              rx_head;
   logic                     rx_fetch_idle;
+  logic                     rx_buffer_empty;
 
   cdc_pulse marker_crossing (
     .src_clk   (core_clk),
@@ -254,7 +256,8 @@ module port_unit
     .head_valid     (rxb_valid),
     .head_data      (rx_head),
     .head_pop       (rxb_ready),
-    .fetch_idle     (rx_fetch_idle)
+    .fetch_idle     (rx_fetch_idle),
+    .empty          (rx_buffer_empty)
   );
 
   assign rxb_data  = rx_head[63:0];
@@ -343,6 +346,7 @@ module port_unit
   logic        buffer_pop;
   logic        buffer_fetch_enable;
   logic        buffer_idle;
+  logic        buffer_empty;
 
   // The transmit side takes a word every four or eight cycles at most, so
   // two queue entries keep up with it
@@ -366,7 +370,8 @@ module port_unit
     .head_valid     (buffer_valid),
     .head_data      (buffer_word),
     .head_pop       (buffer_pop),
-    .fetch_idle     (buffer_idle)
+    .fetch_idle     (buffer_idle),
+    .empty          (buffer_empty)
   );
 
   // ==========================================================================
@@ -404,6 +409,7 @@ module port_unit
   logic        inject_pop;
   logic        inject_fetch_enable;
   logic        inject_idle;
+  logic        inject_empty;
 
   port_frame_buffer #(
     .ADDR_W  (BUFFER_ADDR_W),
@@ -425,7 +431,8 @@ module port_unit
     .head_valid     (inject_valid),
     .head_data      (inject_word),
     .head_pop       (inject_pop),
-    .fetch_idle     (inject_idle)
+    .fetch_idle     (inject_idle),
+    .empty          (inject_empty)
   );
 
   logic                  decision_full;
@@ -596,12 +603,14 @@ module port_unit
     .board_rst_n         (tx_board_rst_n),
     .rst_n               (tx_rst_n),
     .quiesce             (tx_quiesce),
+    .halt                (tx_halt),
     .drained             (tx_drained),
     .buffer_valid        (buffer_valid),
     .buffer_word         (buffer_word),
     .buffer_pop          (buffer_pop),
     .buffer_fetch_enable (buffer_fetch_enable),
     .buffer_idle         (buffer_idle),
+    .buffer_empty        (buffer_empty),
     .inject_valid        (inject_valid),
     .inject_word         (inject_word),
     .inject_pop          (inject_pop),
@@ -707,7 +716,7 @@ module port_unit
   logic unused_inputs;
   assign unused_inputs = ^{ds_dec.port, ds_dec.reason, ds_dec.key.key_type, ds_dec.ipv6,
                            ds_dec.priority_code, ds_dec.payload_length, desc_in.port,
-                           rx_fetch_idle, rx_head[71:69], desc_full, desc_read_count,
-                           decision_full, decision_empty};
+                           rx_fetch_idle, rx_buffer_empty, rx_head[71:69], desc_full,
+                           desc_read_count, decision_full, decision_empty, inject_empty};
 
 endmodule

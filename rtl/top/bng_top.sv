@@ -217,6 +217,7 @@ module bng_top
   logic [23:0]          drained_core;
   logic [23:0]          clearing_core;
   logic [23:0]          quiesce;
+  logic [NUM_PORTS-1:0] tx_halt_core;
   logic [23:0]          domain_arst_n;
   logic [23:0]          reset_status;
   logic                 core_available;
@@ -243,6 +244,7 @@ module bng_top
     .drained            (drained_core),
     .clearing           (clearing_core),
     .quiesce            (quiesce),
+    .tx_halt            (tx_halt_core),
     .domain_arst_n      (domain_arst_n),
     .reset_status       (reset_status),
     .core_available     (core_available),
@@ -328,12 +330,13 @@ module bng_top
   assign ev_clock_back = |monitor_back || ev_pll_back;
 
   // ==========================================================================
-  // Quiesce requests into each domain, drained reports back
+  // Quiesce and halt requests into each domain, drained reports back
   // ==========================================================================
 
   logic [NUM_PORTS-1:0] rx_quiesce;
   logic [NUM_PORTS-1:0] rx_drained;
   logic [NUM_PORTS-1:0] tx_quiesce;
+  logic [NUM_PORTS-1:0] tx_halt;
   logic [NUM_PORTS-1:0] tx_drained;
   logic                 link_rx_quiesce;
   logic                 link_rx_drained;
@@ -357,6 +360,13 @@ module bng_top
     .rst_n (tx_board_rst_n),
     .d     (quiesce[DOMAIN_TX_0 +: NUM_PORTS]),
     .q     (tx_quiesce)
+  );
+
+  cdc_sync #(.WIDTH(NUM_PORTS)) tx_halt_sync (
+    .clk   (rgmii_tx_clk),
+    .rst_n (tx_board_rst_n),
+    .d     (tx_halt_core),
+    .q     (tx_halt)
   );
 
   cdc_sync link_rx_quiesce_sync (
@@ -499,6 +509,7 @@ module bng_top
       .rx_quiesce         (rx_quiesce[p]),
       .rx_drained         (rx_drained[p]),
       .tx_quiesce         (tx_quiesce[p]),
+      .tx_halt            (tx_halt[p]),
       .tx_drained         (tx_drained[p]),
       .up_desc_valid      (up_desc_valid[p]),
       .up_desc            (up_desc[UP_DESC_W*p +: UP_DESC_W]),

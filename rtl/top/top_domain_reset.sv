@@ -3,8 +3,9 @@
 // ============================================================================
 
 module top_domain_reset #(
-  parameter int SETTLE_CYCLES  = 8,
-  parameter int RELEASE_CYCLES = 4
+  parameter int SETTLE_CYCLES     = 8,
+  parameter int RELEASE_CYCLES    = 4,
+  parameter bit FINISH_ON_TIMEOUT = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +17,7 @@ module top_domain_reset #(
   input  logic [15:0] drain_timeout,
 
   output logic        quiesce,
+  output logic        halt,
   output logic        reset,
   output logic        in_reset,
   output logic        running,
@@ -27,6 +29,7 @@ module top_domain_reset #(
   typedef enum logic [2:0] {
     DOMAIN_RUN,
     DOMAIN_DRAIN,
+    DOMAIN_HALT,
     DOMAIN_HOLD,
     DOMAIN_UNQUIESCE,
     DOMAIN_RELEASE
@@ -49,6 +52,7 @@ module top_domain_reset #(
     if (!rst_n) begin
       state            <= DOMAIN_HOLD;
       quiesce          <= 1'b1;
+      halt             <= 1'b0;
       reset            <= 1'b1;
       timer            <= '0;
       count            <= '0;
@@ -89,19 +93,41 @@ module top_domain_reset #(
             if (boundary) begin
               timer <= timer + 16'd1;
               if (timer == drain_timeout) begin
-                state            <= DOMAIN_HOLD;
-                reset            <= 1'b1;
-                requested        <= 1'b1;
-                ev_reset_done    <= 1'b1;
                 ev_drain_timeout <= 1'b1;
+                if (FINISH_ON_TIMEOUT) begin
+                  state <= DOMAIN_HALT;
+                  halt  <= 1'b1;
+                end else begin
+                  state         <= DOMAIN_HOLD;
+                  reset         <= 1'b1;
+                  requested     <= 1'b1;
+                  ev_reset_done <= 1'b1;
+                end
               end
             end
+          end
+
+        // A halted domain starts nothing new and reports drained once the
+        // frame or update in progress has ended
+        DOMAIN_HALT:
+          if (hold || (settled && drained)) begin
+            state         <= DOMAIN_HOLD;
+            reset         <= 1'b1;
+            requested     <= 1'b1;
+            ev_reset_done <= 1'b1;
+          end else if (!request) begin
+            state   <= DOMAIN_RUN;
+            quiesce <= 1'b0;
+            halt    <= 1'b0;
+          end else if (!settled) begin
+            count <= count + 4'd1;
           end
 
         DOMAIN_HOLD:
           if (!request && !hold) begin
             state   <= DOMAIN_UNQUIESCE;
             quiesce <= 1'b0;
+            halt    <= 1'b0;
           end
 
         DOMAIN_UNQUIESCE:

@@ -25,6 +25,7 @@ module top_reset_control
   input  logic [23:0]          clearing,
 
   output logic [23:0]          quiesce,
+  output logic [NUM_PORTS-1:0] tx_halt,
   output logic [23:0]          domain_arst_n,
   output logic [23:0]          reset_status,
   output logic                 core_available,
@@ -38,7 +39,9 @@ module top_reset_control
   localparam int DOMAIN_CORE    = 0;
   localparam int DOMAIN_LINK_RX = 1;
   localparam int DOMAIN_LINK_TX = 2;
+  localparam int DOMAIN_SRAM    = 3;
   localparam int DOMAIN_RX_0    = 8;
+  localparam int DOMAIN_TX_0    = 16;
 
   // ==========================================================================
   // Board reset
@@ -109,6 +112,7 @@ module top_reset_control
 
   logic [23:0] hold;
   logic [23:0] boundary;
+  logic [23:0] halt;
   logic [23:0] domain_reset;
   logic [23:0] domain_running;
   logic [23:0] domain_reset_done;
@@ -126,9 +130,15 @@ module top_reset_control
     boundary[DOMAIN_CORE] = core_boundary;
   end
 
+  // After a drain time-out the ports and the sram domain finish the frame or
+  // counter update in progress before their reset, which a frame's length
+  // bounds. The core and both link domains are reset at the time-out,
+  // because their drain can wait on another domain or on the peer.
   for (genvar d = 0; d < 24; d++) begin : g_domain
     if (d < 4 || d >= DOMAIN_RX_0) begin : g_used
-      top_domain_reset sequencer (
+      top_domain_reset #(
+        .FINISH_ON_TIMEOUT (d == DOMAIN_SRAM || d >= DOMAIN_RX_0)
+      ) sequencer (
         .clk              (clk),
         .rst_n            (rst_n),
         .request          (request[d]),
@@ -137,6 +147,7 @@ module top_reset_control
         .drained          (drained[d]),
         .drain_timeout    (drain_timeout),
         .quiesce          (quiesce[d]),
+        .halt             (halt[d]),
         .reset            (domain_reset[d]),
         .in_reset         (sequencer_in_reset[d]),
         .running          (domain_running[d]),
@@ -146,6 +157,7 @@ module top_reset_control
       );
     end else begin : g_unused
       assign quiesce[d]              = 1'b0;
+      assign halt[d]                 = 1'b0;
       assign domain_reset[d]         = 1'b0;
       assign sequencer_in_reset[d]   = 1'b0;
       assign domain_running[d]       = 1'b0;
@@ -161,6 +173,13 @@ module top_reset_control
   // Each domain reset is a register output in the core clock, so it carries
   // no glitch into the asynchronous reset inputs.
   assign domain_arst_n = {24{board_arst_n}} & ~domain_reset;
+
+  // Only the port TX domains act on halt, because every other drain ends
+  // with the frame or update in progress
+  assign tx_halt = halt[DOMAIN_TX_0 +: NUM_PORTS];
+
+  logic unused_halt;
+  assign unused_halt = ^halt[DOMAIN_TX_0-1:0];
 
   // A domain that clears its memories after the board reset shows in reset
   // until the clear is done

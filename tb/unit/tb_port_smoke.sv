@@ -18,7 +18,7 @@ module tb_port;
   logic rx_ctl = 0; logic [3:0] rxd = 0;
   logic txc, tx_ctl; logic [3:0] txd;
   logic rx_clk;
-  logic rx_quiesce = 0, tx_quiesce = 0, rx_drained, tx_drained;
+  logic rx_quiesce = 0, tx_quiesce = 0, tx_halt = 0, rx_drained, tx_drained;
   logic up_desc_valid, up_desc_ready = 0; up_desc_t up_desc;
   logic ds_dec_valid = 0, ds_dec_ready, queue_drop = 0; ds_decision_t ds_dec = '0;
   logic inj_valid = 0, inj_last = 0, inj_ready; logic [31:0] inj_data = 0; logic [1:0] inj_bytes = 0;
@@ -31,7 +31,7 @@ module tb_port;
     .rgmii_rxc(rxc), .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd), .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd),
     .rx_clk(rx_clk), .rgmii_tx_clk(tx_clk), .core_clk(core_clk), .link_tx_sclk(ltx), .link_rx_sclk(lrx),
     .board_arst_n, .rx_arst_n, .tx_arst_n, .core_arst_n, .link_tx_arst_n(ltx_arst_n), .link_rx_arst_n(lrx_arst_n),
-    .rx_quiesce, .rx_drained, .tx_quiesce, .tx_drained,
+    .rx_quiesce, .rx_drained, .tx_quiesce, .tx_halt, .tx_drained,
     .up_desc_valid, .up_desc, .up_desc_ready, .ds_dec_valid, .ds_dec, .ds_dec_ready, .queue_drop,
     .inj_valid, .inj_data, .inj_last, .inj_bytes, .inj_ready, .marker_req,
     .cfg_gateway_mac(cfg_mac), .cfg_outer_tpid(cfg_tpid), .cfg_strobe,
@@ -461,7 +461,8 @@ module tb_port;
       end
     end
 
-    // (h) tx_quiesce during a long frame, (i) TX reset in mid frame
+    // (h) tx_quiesce during a long frame drains the buffer, quiesce with
+    // halt stops after the frame in progress, (i) TX reset in mid frame
     begin
       integer f0;
       f0 = tx_frames;
@@ -474,16 +475,35 @@ module tb_port;
       @(posedge tx_clk); #0.1; tx_quiesce = 1;
       wait (tx_drained === 1'b1);
       #3000;
-      if (tx_frames != f0 + 1) fail($sformatf("tx quiesce: frames %0d expected 1", tx_frames - f0));
+      if (tx_frames != f0 + 2) fail($sformatf("tx quiesce: frames %0d expected 2", tx_frames - f0));
       begin integer n; n = expected_rewrap(48'h0A, 48'h0A0B0C0D0E0F, 16'h9100, 3'd0, 12'h1, 12'h2, 16'h3, 1400, 0, 1); check_tx(n, "frame finished under quiesce"); end
+      begin integer n; n = expected_rewrap(48'h0B, 48'h0A0B0C0D0E0F, 16'h9100, 3'd0, 12'h1, 12'h2, 16'h4, 100, 0, 2); check_tx(n, "frame drained under quiesce"); end
       @(posedge tx_clk); #0.1; tx_quiesce = 0;
       #3000;
       if (tx_frames != f0 + 2) fail("tx quiesce release");
+      // Halt during a frame, the next frame kept for the release
+      f0 = tx_frames;
+      txb_frame(8'd42, 1400, 0, 3'd0, 1, 5);
+      txb_frame(8'd43, 100, 0, 3'd0, 1, 6);
+      send_decision(8'd42, 0, 1, 48'h1A, 12'h1, 12'h2, 16'h13);
+      send_decision(8'd43, 0, 1, 48'h1B, 12'h1, 12'h2, 16'h14);
+      wait (tx_ctl === 1'b1);
+      #2000;
+      @(posedge tx_clk); #0.1; tx_quiesce = 1;
+      #100; @(posedge tx_clk); #0.1; tx_halt = 1;
+      wait (tx_drained === 1'b1);
+      #3000;
+      if (tx_frames != f0 + 1) fail($sformatf("tx halt: frames %0d expected 1", tx_frames - f0));
+      begin integer n; n = expected_rewrap(48'h1A, 48'h0A0B0C0D0E0F, 16'h9100, 3'd0, 12'h1, 12'h2, 16'h13, 1400, 0, 5); check_tx(n, "frame finished under halt"); end
+      @(posedge tx_clk); #0.1; tx_quiesce = 0; tx_halt = 0;
+      #3000;
+      if (tx_frames != f0 + 2) fail("tx halt release");
+      begin integer n; n = expected_rewrap(48'h1B, 48'h0A0B0C0D0E0F, 16'h9100, 3'd0, 12'h1, 12'h2, 16'h14, 100, 0, 6); check_tx(n, "frame kept through halt"); end
       // TX reset in the middle of a frame
-      txb_frame(8'd42, 1400, 0, 3'd0, 1, 3);
-      txb_frame(8'd43, 100, 0, 3'd0, 1, 4);
-      send_decision(8'd42, 0, 1, 48'h0C, 12'h1, 12'h2, 16'h5);
-      send_decision(8'd43, 0, 1, 48'h0D, 12'h1, 12'h2, 16'h6);
+      txb_frame(8'd44, 1400, 0, 3'd0, 1, 3);
+      txb_frame(8'd45, 100, 0, 3'd0, 1, 4);
+      send_decision(8'd44, 0, 1, 48'h0C, 12'h1, 12'h2, 16'h5);
+      send_decision(8'd45, 0, 1, 48'h0D, 12'h1, 12'h2, 16'h6);
       wait (tx_ctl === 1'b1);
       #3000; tx_arst_n = 0; #200; tx_arst_n = 1;
       #5000;
