@@ -32,6 +32,7 @@ tb/tb_sram.sv          pipelined synchronous SRAM with two-cycle reads
 tb/tb_spi_host.sv      host processor on the SPI register bus
 tb/tb_probe.sv         decide-stage tick, decisions and port-B holds in the engine
 tb/tb_reset_guard.sv   RAM write ports at the assertion of each domain reset
+tb/tb_config_guard.sv  re-wrap settings held from their toggle to each port's load
 tb/tb_tests.sv         named tests, host procedures, end-of-test checks
 tb/tb_top.sv           pins, reference clock, board reset, instances
 tb/tb_selftest.sv      link model looped back onto itself
@@ -433,6 +434,8 @@ table commands                  status, location and moves of every insert, stat
                                 delete and find, raw words, map words
 port-B holds                    every wait within 4 + d cycles (section 3.1)
 domain resets                   no RAM write when a reset asserts (section 3.2)
+re-wrap settings                held copy unchanged from its toggle to each port's load
+                                (section 3.5)
 link protocol                   as in section 2.2, both ways
 end of test                     no frame sent by the bench left without its decision, its link
                                 frame, its punt or its PHY frame; a frame still leaving a PHY
@@ -473,6 +476,13 @@ The short runs of the CI list read the port and drop counters of two ports
 host, because the host bus takes about 40 µs per port. The SRAM records are
 compared in full on every run.
 
+The model takes GW_MAC and OUTER_TPID when it decides a downstream frame,
+while a port takes them when it starts the frame, which can be a whole
+TX buffer later. On a port whose settings a test changes under traffic
+(``rewrap_settings_open``) a frame is therefore compared with the source MAC
+and outer TPID that it carries, its FCS computed again, and the test judges
+those eight bytes against the values that it wrote.
+
 3.4 Run Result
 --------------
 
@@ -482,6 +492,31 @@ time limit (``+TIMEOUT_MS``, 12 ms by default, 5 ms for the CI list) fails a
 run that hangs. ``+PLANT_BYTE=n`` makes every compared frame expect byte n
 one higher than the model says, which must turn a passing run into a
 failing one, and ``+PLANT_RESET_WRITE`` does the same for the reset guard.
+
+3.5 Configuration Guard
+-----------------------
+
+The configuration guard checks the rule of the Clock and Reset Plan, section
+5, for the re-wrap settings, which cross from the core clock to every port
+as a held value and a toggle (crossing 15). For each port it watches the held
+copy in the core clock (``held_gateway_mac`` and ``held_outer_tpid`` of the
+port unit) and the load in the transmit clock (``config_load`` of the port's
+TX engine). A new value of the held copy starts a crossing, which ends at the
+``rgmii_tx_clk`` edge at which the load samples the copy. A further change
+before that edge stops the run at once with an error that names the port and
+both values, whichever register the change came from. A second toggle that
+carries equal values leaves the copy as it is and is not seen. The board
+reset ends every crossing. The guard runs in every test and is left out of
+the netlist build.
+
+On the RTL of commit 0d40338 the guard stopped ``rewrap_config_burst`` at
+the OUTER_TPID word of its first burst (seed 1, 23 December 2026).
+
+.. code-block:: text
+
+   ERROR: configuration guard: port 3 held gateway MAC 02dbc6f1e453 and outer
+   TPID 88a8 changed to 02dbc6f1e453 and e41f at 472620000 ps, 3.200 us after
+   their toggle and before the port loaded them
 
 4 Running
 =========
@@ -854,6 +889,30 @@ link_tx_reset_word_boundary               a link TX reset on an idle link, then 
                                           up to every stop, each control word passing
                                           CRC-8, lanes and clock low, no device error,
                                           at most one frame lost a reset
+inject_short_frames                       frames of 40, 14, 59 and 60 bytes injected on  12.3,        no  fail: 44, 18 and 63 bytes after the
+                                          port 2: 64 bytes after the SFD, the written    interface        SFD (known miss)
+                                          bytes, zeros to byte 59 and a good FCS;        4.7
+                                          INJECT_DONE and TX_INJECTED for each
+tx_reset_drain                            six frames of 1,000 to 1,400 bytes for one     15.2, 15.3,  no  fail: reset asserted after the first
+                                          session of port 4, its TX reset requested      interface        frame with the second still in the TX
+                                          0.3 µs before the first one ends on the wire:  4.4              buffer (known miss)
+                                          every frame waiting in the TX buffer with its
+                                          decision leaves whole before the reset
+                                          asserts, the rest after the release, once and
+                                          in order; no DRAIN_TIMEOUT; every frame sent
+                                          or counted
+tx_reset_drain_timeout                    the same with DRAIN_TIMEOUT 91 and the request 15.2, 15.3,  no  fail: first frame cut after 736 of
+                                          in the first half of the first frame:          interface        1,434 bytes and lost uncounted (known
+                                          DRAIN_TIMEOUT raised, no frame cut, all six    4.4              miss)
+                                          whole and in order, those left by the time-out
+                                          after the release
+rewrap_config_burst                       while port 3 sends 1,526-byte frames back to   interface    no  fail: configuration guard, held TPID
+                                          back: GW_MAC_LO alone, GW_MAC_HI and           4.10, Clock      of port 3 changed 3.2 µs after the MAC
+                                          OUTER_TPID in one burst twice, two GW_MAC_HI   and Reset        toggle (known miss)
+                                          writes in one frame; every frame carries one   Plan 5
+                                          whole written MAC and TPID, never an older one
+                                          after a newer, the newest from 30 µs after the
+                                          write; configuration guard
 ========================================= ============================================== ============ === ======================================
 
 The whole list was run again from a clean export of commit 01d5f67
@@ -963,6 +1022,39 @@ both tests are named and planted as above. ``error_log_parity_fill``,
 time, and the results of all five come from runs on the RTL of commit
 0d40338, not from the runs of section 8 (runs/link_reset_tests.md).
 
+The tests of ``tb/tb_tests_port_tx.sv`` were written from interface sections
+4.4, 4.7 and 4.10, specification sections 12.3, 15.2 and 15.3 and the Clock
+and Reset Plan, section 5. Each decodes the transmit pins of its port
+itself, 1 ns after every TXC edge, ahead of the PHY model, so that a short
+or cut frame fails by name and the whole frames are counted in their order.
+The six frames of the drain tests cannot all wait in the TX buffer, because
+the port's XOFF stops the device at 1,280 bytes of fill. With seed 1 two of
+them wait there with their decisions when the request lands, and the device
+holds the other four, through the reset too, because the port sends XOFF
+from the request to the release. The device reacts to XOFF at once in these
+tests (``fd_react_ns`` 0), and a run fails unless it was idle for the port
+for 1 µs before the request. ``tx_reset_drain`` requires the frames that
+waited in the TX buffer to leave before the port TX domain's reset
+(``domain_arst_n``) asserts, and both drain tests require every frame to
+start outside the reset. ``rewrap_config_burst`` counts a value as written
+from the start of its burst and gives the port 30 µs, two maximum frames, to
+carry the last value written, because a value written while an earlier one
+still crosses waits for that one's load.
+
+The four tests were run on 23 December 2026 with seed 1 on the RTL of commit
+0d40338, where each fails at the check listed in ``tests/known_misses.txt``.
+The CI list (``run_tb.sh ci``) passed 9 of 9 on that RTL with the
+configuration guard in place. With the guard's stop taken out for one run,
+``rewrap_config_burst`` passed every check at the pins on that RTL, because
+its port loads both settings in one cycle between frames. The checks that
+the base RTL does not fail were seen to fail on doctored inputs in a copy of
+the bench, which was not kept: a source MAC with the old low half and a
+return to the old MAC in the frames seen by ``rewrap_config_burst``, a
+written byte and a pad byte of the 60-byte injected frame, and the reset
+value of DRAIN_TIMEOUT in ``tx_reset_drain_timeout``. The checks of a frame
+sent twice, of a frame started in the reset and of a DRAIN_TIMEOUT event in
+``tx_reset_drain`` were not seen to fail.
+
 6 Protocol-Model Cases
 ======================
 
@@ -1025,6 +1117,9 @@ The bench has the following limits.
 - The reset guard watches the write ports named in section 3.2 by their
   instance paths. A RAM added elsewhere is not watched until it is added to
   the guard, and a renamed instance stops the build, which fails every run.
+- The configuration guard sees only changes of the held copy, so a second
+  toggle with equal values is not seen, and it names the held registers and
+  the load by their instance paths, as the reset guard does.
 - Only ``tb_icarus_smoke.sv`` and ``tb_reset_guard.sv`` are read by Icarus.
   The rest of the bench uses DPI, classes, unpacked structures and
   ``const ref`` arguments, which Icarus 13 does not accept.

@@ -600,6 +600,12 @@ package tb_pkg;
   // Gateway settings mirrored into the model
   longint  gateway_mac = 48'h02_CB_4E_47_00_01;
 
+  // The model takes GW_MAC and OUTER_TPID when it decides a frame, and the
+  // port when it starts the frame. On a port whose settings a test changes
+  // under traffic, a frame is compared with the source MAC and outer TPID
+  // it carries, and the test judges those against the values written.
+  bit      rewrap_settings_open [PORTS];
+
   function automatic void scoreboard_clear();
     for (int p = 0; p < PORTS; p++) begin
       phy_queue[p].delete();
@@ -616,6 +622,7 @@ package tb_pkg;
       ds_loss_ok[p] = 0;
       link_loss_ok[p] = 0;
       tx_loss_ok[p] = 0;
+      rewrap_settings_open[p] = 0;
       up_overflow_ok[p] = 0;
       ds_overflow_ok[p] = 0;
       up_optional_until[p] = 0;
@@ -1070,6 +1077,15 @@ package tb_pkg;
   // Downstream: frames at the PHY
   // ==========================================================================
 
+  // Source MAC and outer TPID of a re-wrapped frame taken from the frame
+  // sent, with the FCS made again
+  function automatic void rewrap_settings_take(ref bytes_t expected, const ref bytes_t data);
+    if (expected.size() != data.size() || expected.size() < 64) return;
+    for (int i = 6; i < 14; i++) expected[i] = data[i];
+    expected = expected[0:expected.size() - 5];
+    append_fcs(expected);
+  endfunction
+
   function automatic void sb_tx_frame(int port, const ref bytes_t data);
     tb_expect want;
     bytes_t   expected;
@@ -1077,6 +1093,7 @@ package tb_pkg;
 
     if (ds_expect[port].size() > 0) begin
       expected = ds_expect[port][0].data;
+      if (rewrap_settings_open[port]) rewrap_settings_take(expected, data);
       plant(expected);
       if (first_difference(data, expected) < 0) begin
         void'(ds_expect[port].pop_front());
@@ -1104,6 +1121,7 @@ package tb_pkg;
     end
     want = ds_expect[port].size() > 0 ? ds_expect[port][0] : inj_expect[port][0];
     expected = want.data;
+    if (ds_expect[port].size() > 0 && rewrap_settings_open[port]) rewrap_settings_take(expected, data);
     plant(expected);
     at = first_difference(data, expected);
     fail($sformatf("port %0d frame id %0d byte %0d is %s, expected %s (%0d and %0d bytes)", port,

@@ -2996,6 +2996,7 @@ class tb_env;
 `include "tb/tb_tests_host.sv"
 `include "tb/tb_tests_errlog.sv"
 `include "tb/tb_tests_link_reset.sv"
+`include "tb/tb_tests_port_tx.sv"
 `endif
 `include "tb/tb_tests_checks.sv"
 
@@ -3089,6 +3090,10 @@ class tb_env;
       "table_read_bad_map":                 test_table_read_bad_map();
       "core_reset_link_events":             test_core_reset_link_events();
       "link_tx_reset_word_boundary":        test_link_tx_reset_word_boundary();
+      "inject_short_frames":                test_inject_short_frames();
+      "tx_reset_drain":                     test_tx_reset_drain(0);
+      "tx_reset_drain_timeout":             test_tx_reset_drain(1);
+      "rewrap_config_burst":                test_rewrap_config_burst();
 `endif
       default: begin
         if (name.len() > 7 && name.substr(0, 6) == "script:")

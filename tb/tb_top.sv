@@ -222,6 +222,16 @@ module tb_top;
 
   always @(guard.violations) if (guard.violations > 0) fail({"reset guard: ", guard.message});
   always @(guard.resets_seen) guarded_resets = guard.resets_seen;
+
+  // Re-wrap settings held from their toggle to each port's load. A fault
+  // ends the run at once.
+  tb_config_guard config_guard ();
+
+  always @(config_guard.violations)
+    if (config_guard.violations > 0) begin
+      fail({"configuration guard: ", config_guard.message});
+      tb_test_pkg::tb_env::finish_run(test_name, -1);
+    end
 `endif
 
   tb_tests tests ();
