@@ -23,24 +23,45 @@ module ODDRX2F #(
 );
 
   reg [3:0] captured;
-  reg [3:0] sending;
+  reg [3:1] sending;
+  reg [1:0] slot;
+  reg       q_bit;
 
   initial begin
     captured = 4'b0000;
-    sending  = 4'b0000;
+    sending  = 3'b000;
+    slot     = 2'd3;
+    q_bit    = 1'b0;
   end
 
   always @(posedge SCLK or posedge RST) begin
+    if (RST) captured <= 4'b0000;
+    else     captured <= {D3, D2, D1, D0};
+  end
+
+  // Q is set once on every ECLK edge, so it cannot pulse when SCLK and the
+  // word change in one time step. The slot after a falling edge follows
+  // SCLK, and a rising edge after slot 3 starts the next word.
+  always @(posedge ECLK or negedge ECLK or posedge RST) begin
     if (RST) begin
-      captured <= 4'b0000;
-      sending  <= 4'b0000;
+      sending <= 3'b000;
+      slot    <= 2'd3;
+      q_bit   <= 1'b0;
+    end else if (ECLK) begin
+      if (slot == 2'd3) begin
+        sending <= captured[3:1];
+        slot    <= 2'd0;
+        q_bit   <= captured[0];
+      end else begin
+        slot  <= 2'd2;
+        q_bit <= sending[2];
+      end
     end else begin
-      captured <= {D3, D2, D1, D0};
-      sending  <= captured;
+      slot  <= SCLK ? 2'd1 : 2'd3;
+      q_bit <= SCLK ? sending[1] : sending[3];
     end
   end
 
-  assign Q = SCLK ? (ECLK ? sending[0] : sending[1])
-                  : (ECLK ? sending[2] : sending[3]);
+  assign Q = q_bit;
 
 endmodule
