@@ -853,12 +853,12 @@ error_log_overflow                        error log filled by 511 map parity err
                                           scanner pass; every entry checked; both
                                           counters cleared by a write; the repaired
                                           sessions forwarded both ways
-error_log_parity_fill                     514 map parity errors of 1-byte frames into    8.3,         no  fail: ERRLOG_OVERFLOWS 3 after 514
-                                          the empty log, not read until the end:         interface        parity errors, 511 entries (known
-                                          FETCH_MISS, MAP_ERRORS 514, ERRLOG_OVERFLOWS   4.13             miss)
+error_log_parity_fill                     514 map parity errors of 1-byte frames into    8.3,         no  pass (section 8.1)
+                                          the empty log, not read until the end:         interface
+                                          FETCH_MISS, MAP_ERRORS 514, ERRLOG_OVERFLOWS   4.13
                                           2, 512 entries popped
-fetch_ecc_errors                          a data bit and a check bit flipped in fetched  4.2, 8.3,    no  fail: no slot rewritten, no count,
-                                          slots: frames forwarded, slots scrubbed and    9.3, 9.4         entry or cleared mark (known miss)
+fetch_ecc_errors                          a data bit and a check bit flipped in fetched  4.2, 8.3,    no  pass (section 8.1)
+                                          slots: frames forwarded, slots scrubbed and    9.3, 9.4
                                           counted; a double error: FETCH_MISS, all-zero
                                           word, age mark cleared (seen by the scanner
                                           after a raw write back), one kind 1 entry,
@@ -872,43 +872,43 @@ table_repairs_and_moves                   TBL_OP 7, find and delete of an absent
                                           session's slot, logged and reported idle; an
                                           insert that needs two moves, with an
                                           uncorrectable candidate neither free nor moved
-table_read_bad_map                        TABLE_READ of six map words: 1480 of session   9.3,         no  fail: TBL_MAP reads zero (known miss)
+table_read_bad_map                        TABLE_READ of six map words: 1480 of session   9.3,         no  pass (section 8.1)
                                           7400 and 4A95 of session 6063 (valid clear,    interface
                                           parity failing), two more failing parity and   4.12
                                           two invalid with good parity: NOT_FOUND and
                                           the stored word in TBL_MAP
-core_reset_link_events                    core reset with the link aligned: STATUS bit   15.3,        no  fail: STATUS bit 16 clear in the core
-                                          16 set and LINK_STATUS 00000003 in and after   interface        reset, IRQ_STATUS 00046000 after it
-                                          the reset, RESET_DONE without LINK_DOWN or     4.2, 4.3,        (known miss)
+core_reset_link_events                    core reset with the link aligned: STATUS bit   15.3,        no  pass (section 8.1)
+                                          16 set and LINK_STATUS 00000003 in and after   interface
+                                          the reset, RESET_DONE without LINK_DOWN or     4.2, 4.3,
                                           LINK_UP, LINK_REALIGNS 0, no training word     4.5
                                           at the forwarding device, traffic both ways
-link_tx_reset_word_boundary               a link TX reset on an idle link, then ten      5.7, 13.2,   no  fail on seeds 1 to 5: stops inside a
-                                          requests 0.4 µs apart across the end of a      15.3             word and last control words failing
-                                          1,518-byte frame on the link, each released,                    CRC-8 (known miss)
+link_tx_reset_word_boundary               a link TX reset on an idle link, then ten      5.7, 13.2,   no  pass (section 8.1)
+                                          requests 0.4 µs apart across the end of a      15.3
+                                          1,518-byte frame on the link, each released,
                                           realigned and followed by frames: whole words
                                           up to every stop, each control word passing
                                           CRC-8, lanes and clock low, no device error,
                                           at most one frame lost a reset
-inject_short_frames                       frames of 40, 14, 59 and 60 bytes injected on  12.3,        no  fail: 44, 18 and 63 bytes after the
-                                          port 2: 64 bytes after the SFD, the written    interface        SFD (known miss)
+inject_short_frames                       frames of 40, 14, 59 and 60 bytes injected on  12.3,        no  pass (section 8.1)
+                                          port 2: 64 bytes after the SFD, the written    interface
                                           bytes, zeros to byte 59 and a good FCS;        4.7
                                           INJECT_DONE and TX_INJECTED for each
-tx_reset_drain                            six frames of 1,000 to 1,400 bytes for one     15.2, 15.3,  no  fail: reset asserted after the first
-                                          session of port 4, its TX reset requested      interface        frame with the second still in the TX
-                                          0.3 µs before the first one ends on the wire:  4.4              buffer (known miss)
+tx_reset_drain                            six frames of 1,000 to 1,400 bytes for one     15.2, 15.3,  no  pass (section 8.1)
+                                          session of port 4, its TX reset requested      interface
+                                          0.3 µs before the first one ends on the wire:  4.4
                                           every frame waiting in the TX buffer with its
                                           decision leaves whole before the reset
                                           asserts, the rest after the release, once and
                                           in order; no DRAIN_TIMEOUT; every frame sent
                                           or counted
-tx_reset_drain_timeout                    the same with DRAIN_TIMEOUT 91 and the request 15.2, 15.3,  no  fail: first frame cut after 736 of
-                                          in the first half of the first frame:          interface        1,434 bytes and lost uncounted (known
-                                          DRAIN_TIMEOUT raised, no frame cut, all six    4.4              miss)
+tx_reset_drain_timeout                    the same with DRAIN_TIMEOUT 91 and the request 15.2, 15.3,  no  pass (section 8.1)
+                                          in the first half of the first frame:          interface
+                                          DRAIN_TIMEOUT raised, no frame cut, all six    4.4
                                           whole and in order, those left by the time-out
                                           after the release
-rewrap_config_burst                       while port 3 sends 1,526-byte frames back to   interface    no  fail: configuration guard, held TPID
-                                          back: GW_MAC_LO alone, GW_MAC_HI and           4.10, Clock      of port 3 changed 3.2 µs after the MAC
-                                          OUTER_TPID in one burst twice, two GW_MAC_HI   and Reset        toggle (known miss)
+rewrap_config_burst                       while port 3 sends 1,526-byte frames back to   interface    no  pass (section 8.1)
+                                          back: GW_MAC_LO alone, GW_MAC_HI and           4.10, Clock
+                                          OUTER_TPID in one burst twice, two GW_MAC_HI   and Reset
                                           writes in one frame; every frame carries one   Plan 5
                                           whole written MAC and TPID, never an older one
                                           after a newer, the newest from 30 µs after the
@@ -1181,7 +1181,22 @@ Start (UTC)                  Command                                      Passed
                              but the CI list, from a clean export
 21 December 2026, 16:05      ten downstream and core reset tests, from    10 of 10   71ec630
                              a clean export
+23 December 2026, 09:03      ``run_tb.sh --jobs 12 --timeout 7200 ci      72 of 74   87b91a4
+                             all`` from a clean export, the CI list run
+                             twice with equal verdicts
+23 December 2026, 09:46      the four port TX tests and both link reset   5 of 6     e116fd1
+                             tests
+23 December 2026, 10:33      selftest, icarus_smoke, four link tests      6 of 6     091bd86
+                             with the ODDRX2F model change
 ============================ ============================================ ========== ==============
+
+The run of 09:03 UTC on 23 December 2026 failed ``core_reset_first_cycle``,
+a listed miss, and ``link_tx_reset_word_boundary``, which stopped 2 bits
+into a link word at every reset with every word whole. The 2 bits came
+from a zero-width pulse of the bench's ODDRX2F model at each SCLK rising
+edge, and the test passed in the run of 10:33 UTC with the model of commit
+091bd86. The run of 09:46 UTC failed the same test for the same reason,
+and its other five tests passed.
 
 The runs of 13:00 and 13:45 UTC on 21 December 2026 share the RTL of commit
 a3de2f9 and together cover the whole list of that commit, 65 of 67 runs.

@@ -33,7 +33,7 @@ Runs outside CI:
 | `make unit` | the port smoke and table clear benches (Icarus), and the downstream descriptor queue, link refusal and counter rate benches (Verilator) |
 | `make faults-top` | the planted faults drawn from the whole RTL, each against the CI list of the top-level testbench |
 | `make ooc` | each unit alone, placed and routed out of context |
-| `make full` | the release run of doc/release.rst: 10 ms Verilator run, coverage, Icarus four-state run, planted faults of the top set, netlist smoke test, four seeds placed and routed, both configuration images, crossing report, hold check |
+| `make full` | the release run of doc/release.rst: 10 ms Verilator run, coverage of the whole list with its verdicts judged against tests/known_misses.txt, Icarus four-state run, planted faults of the top set, netlist smoke test, four seeds placed and routed, both configuration images, crossing report, hold check |
 
 Tools: yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator
 5.046, Icarus Verilog 13, g++ 12, Python 3, rumur.
@@ -46,7 +46,9 @@ the top-level testbench, and the whole design synthesizes and packs. Timing
 is not closed and release 1.0 has not been made. The last whole design
 routed on every seed is commit bb40f09 (runs/pnr_second.md). Commit 100be25,
 whose RTL is that of commit 8a2359a, has its committed seed routed
-(runs/pnr_fifth.md). The newest commit that the figures name is 0e3ad74.
+(runs/pnr_fifth.md). The newest commit that the figures name is 091bd86.
+No design that contains the changes of commits 0d40338 to 091bd86 has been
+placed and routed.
 
 The following are met.
 
@@ -55,12 +57,13 @@ The following are met.
 | Insert study, 100 random fills | worst first failure at 99.11% occupancy (bar 85%) | runs/insert_study.md |
 | Message protocol model | 2,688,340 states, pass | runs/murphi.md |
 | Pipeline protocol model, map read in stage 1 | 3,938,951 states, pass | runs/murphi.md, commit 64e597b |
-| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit 0e3ad74 |
-| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit 0e3ad74 |
-| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit 0e3ad74 |
-| Whole test list on the RTL of commit a3de2f9 | 65 of 67 runs pass, the two failures listed as known misses at that commit | doc/verification.rst section 8.1, commits a3de2f9 and d22b409 |
+| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit e116fd1 |
+| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit e116fd1 |
+| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit e116fd1 |
+| Whole test list on the RTL of commit 87b91a4 | 72 of 74 runs pass; core_reset_first_cycle fails as listed, and link_tx_reset_word_boundary failed on a pulse of the bench's ODDRX2F model and passes with the model of commit 091bd86 | doc/verification.rst section 8.1, clean export of commit 87b91a4 |
+| Port TX padding, drain, settings crossing and core reset link status | inject_short_frames, tx_reset_drain, tx_reset_drain_timeout, rewrap_config_burst and core_reset_link_events pass, each failing on commit 0d40338 | `scripts/run_tb.sh`, commit e116fd1 |
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
-| CI on a clean checkout, empty HOME | passes in 23 min 33 s beside place-and-route and testbench runs (26 min 28 s at commit 98be5bf, 16 min 2 s on a quieter machine at commit 2820405), planted faults 4 of 4 caught | `.ci/run`, commit 0e3ad74 |
+| CI on a clean checkout, empty HOME | passes in 18m0.118s on commit 091bd86 (31 min 9 s on commit e116fd1 beside a whole-list run of 12 jobs), planted faults 4 of 4 caught, judge cases 21 of 21 | `.ci/run`, commit 091bd86 |
 | One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte, _ipv4, _tx_reset), commit 71ec630 |
 | Downstream queue overflow with a device that ignores XOFF | 100 frames lost, TX_BUFFER_DROPS 100, TX_UNPAIRED 0, XOFF falls afterwards | downstream_queue_full_count and _release, commit 71ec630, runs/queue_full_count.md |
 | 10 ms full-rate run | 12,322 frames up and 12,301 down, none lost, worst latency 7.162 µs of 12 | runs/full_run.md section 6, RTL of commit a3de2f9 with the aggregator of commit 98be5bf |
@@ -72,14 +75,15 @@ The following are met.
 | Unit benches | port smoke, table clear, downstream queue, link refusal and counter rate pass | `make unit`, commit ef7779f |
 | Table clear after the board reset | every word clear in 8,195 cycles, fails with the clear disabled | `make unit`, runs/ooc_table.md |
 | Counter SRAM at its rate with board delays | 16 record updates per 672 ns pass, 20 fail as they must | `make unit`, runs/io_budget.md section 6.5 |
-| Release check cases (crossing, hold, log, images) | 30 of 30 behave, every bad input fails | `scripts/test_release_checks.sh`, commit 10d9406 |
+| Release check cases (crossing, hold, log, images) | 34 of 34 behave, every bad input fails, a held-value load that waits on a state among them | `scripts/test_release_checks.sh`, runs/config_crossing.md, commit 5e354c9 |
+| Verdicts of the whole list judged in the release run | 21 of 21 judge cases behave in CI; a planted failing test fails `make judge` | `make judge-test`, runs/release_judge.md, commit ed9de88 |
+| Crossing report on the synthesized netlist | 492 crossings classified, none failing | `crossing_report.py --netlist-only`, commit 87b91a4 |
 | Crossing report on routed delays | 466 crossings pass on seed 1 | runs/pnr_fifth.md, commit 100be25 with the report of commit 10d9406 |
-| Link unit alone at 200 MHz | transmit 202.02 to 209.51 MHz, receive 201.25 to 218.48 MHz on four seeds | runs/full_run.md section 6.4, commit 98be5bf |
-| Port unit alone at a third above each clock | rgmii_tx_clk 184.98 to 189.47 MHz, receive 197.12 to 217.49 MHz on four seeds (target 166.67); with the queue drop count, 189.14 to 189.68 and 205.68 to 211.19 MHz on seeds 1 and 2 | runs/pnr_fourth.md, commit 3e9c301; runs/queue_full_count.md, commit 27570e3 |
+| Port unit alone at a third above each clock | with the TX drain and padding change, rgmii_tx_clk 188.82 to 195.50 MHz and receive 210.66 to 228.10 MHz on four seeds (target 166.67); with the settings crossing change, 186.36 to 193.76 and 189.86 to 222.17 MHz; each change run on its own on the RTL of commit 0d40338, not the two together | runs/port_tx_drain.md, runs/config_crossing.md |
 | Session table alone at 125 MHz | 141.1 to 150.0 MHz on four seeds | runs/ooc_table.md, run S |
 | SRAM registers in the I/O cells | all 131 pin registers pack into I/O cells, 45 delay taps on each data input | runs/io_budget.md sections 1 and 6.3 |
 | SRAM and SPI budgets with the routed paths of commit bb40f09 | read setup 0.62 ns, hold 0.63 ns, turn-around 6.32 ns, MISO setup 47.3 ns | runs/io_budget.md section 6.2, RTL of commit 3e9c301 |
-| Whole-design synthesis and pack | 47,197 LUT4, 53,622 TRELLIS_FF, 819 TRELLIS_DPR16X4, 183 DP16KD, 77% of logic sites | CI, commit 98be5bf |
+| Whole-design synthesis | 47,333 LUT4, 53,761 TRELLIS_FF, 819 TRELLIS_DPR16X4, 183 DP16KD, 4 MULT18X18D | `make synth`, commit 87b91a4 |
 
 The following are open.
 
@@ -87,6 +91,7 @@ The following are open.
 |---|---|---|
 | Every clock on the committed seed and one other | seed 1 meets core_clk (94.08 MHz), sram_clk_int and six receive clocks, and misses link_tx_sclk (136.97 of 150), link_rx_sclk (143.31 of 150), rgmii_tx_clk (117.12 of 125), rgmii_rxc[3] (123.20) and rgmii_rxc[6] (117.21) | runs/pnr_fifth.md, commit 100be25 |
 | Hold with the clock networks | no violation on seed 1 with ideal primary clocks (worst 0.327 ns); primary network skew unknown | runs/pnr_fifth.md, commit 100be25 |
+| Link unit alone at 200 MHz | with the word-boundary stop, transmit 199.76 MHz on seed 1, 201.94, 201.13 and 197.94 on seeds 2 to 4, receive 201.90 to 214.73 MHz (202.02 to 209.51 and 201.25 to 218.48 before it, commit 98be5bf) | runs/link_reset_fixes.md, the change on the RTL of commit 0d40338 |
 | Core engine with the table alone at 125 MHz | 129.55 and 133.35 MHz on seeds 1 and 3, 121.64 on seed 2, seed 4 unrouted | runs/ooc_core.md, run 18, commit 8a2359a |
 | RTL line coverage, 90% per unit | every judged unit at 90% or more in some run, but in no single merged run: 92.9% over 10 runs with the table at 72.9% (commit 8ec4aa9); the table alone 96.7% over its 27 table runs (commit a3de2f9) | runs/coverage.md sections 1 and 8 |
 | External interface budgets with the routed figures of a current commit | evaluated on the placement of commit bb40f09 only | runs/io_budget.md |
@@ -118,7 +123,11 @@ The following are open.
    and reverse-map compare), and seed 4 did not finish routing
    (runs/ooc_core.md). The receive side of the link unit missed 200 MHz on
    seed 1 of commit a3de2f9 (193.95 MHz) and met it on all four seeds of
-   commit 98be5bf, so its margin is small.
+   commit 98be5bf. With the word-boundary stop of the link TX reset, its
+   transmit side misses 200 MHz on seeds 1 and 4 (199.76 and 197.94 MHz)
+   on paths through unchanged logic, the upstream decision FIFO's read side
+   and the aggregator (runs/link_reset_fixes.md). The board clock is
+   150 MHz.
 4. Hold is not listed as met. `scripts/check_hold.py` traces every clock pin
    to its source, but nextpnr gives the primary clock networks no delay, so
    their skew is not in the check and no sourced skew bound is applied.
@@ -128,15 +137,12 @@ The following are open.
    figure is assumed, because the family data sheet could not be read.
    Port 4's receive delay of 62 taps depends on where the placer puts its
    clock buffer.
-6. The tests listed in tests/known_misses.txt fail against the RTL, each
-   with its first failing check and the section it violates:
+6. The test listed in tests/known_misses.txt fails against the RTL, with
+   its first failing check and the section it violates:
    core_reset_first_cycle (upstream descriptor heads taken in core cycle 4
-   after a core reset, specification section 15.5 asks for the first),
-   core_reset_link_events (a core reset clears the link status of the host
-   unit and raises LINK_DOWN and LINK_UP, specification section 15.3 and
-   interface section 4.3) and link_tx_reset_word_boundary (a link TX reset
-   stops the lanes and forwarded clock inside a word, specification
-   sections 13.2 and 15.3).
+   after a core reset, specification section 15.5 asks for the first).
+   link_tx_reset_word_boundary was not run on commit 0d40338 with the
+   ODDRX2F model of commit 091bd86.
 7. Since commit 27570e3 a port's XOFF falls after a descriptor queue
    overflow only once its queue has drained below half (about 21 µs of
    64-byte frames), and the order in which the drop count reaches the
@@ -149,10 +155,11 @@ The following are open.
    check of the new table tests lost its count in a Verilator build with a
    `break` in its timed loop, and was rewritten to end on a flag. Other
    loops of the bench have the same form and were not reviewed for it.
-9. The whole test list has not been run on the RTL of commit 98be5bf or
-   later. The CI list, the downstream and core reset tests and
-   mixed_collision_latency were run on it (doc/verification.rst section
-   8.1, runs/full_run.md section 6).
+9. The whole test list was last run on the RTL of commit 87b91a4, without
+   coverage and without the configuration guard of commit e116fd1, which
+   has run with the CI list and the four port TX tests only. The 10 ms run,
+   the netlist smoke test and `make faults-top` have not been run on the
+   changes of commits 0d40338 to 091bd86.
 10. `make faults-top` has not been run as one target since the checks of
     rows 10, 12, 13 and 14 were added. Each of those rows was run alone with
     the one CI test that catches it (runs/faults.md sections 6 and 7). Rows
@@ -180,4 +187,50 @@ The following are open.
 17. The link gearing start-up sequence was checked only against the
     project's own ECLKSYNCB and CLKDIVF models, and no check watches the
     order of its steps.
-18. Every testbench run in this list used seed 1 only.
+18. Every testbench run in this list used seed 1 only, except
+    link_tx_reset_word_boundary, which failed on seeds 1 to 5 before its
+    mend.
+19. A drain time-out of the link TX or link RX domain still asserts the
+    reset at once, so it can cut the link frame being sent or received,
+    which no engine counter holds (read from the RTL, not run). Their drain
+    can wait on the peer, through training or a frame held open, so the
+    reset does not wait for drained there as it does for the ports and the
+    SRAM domain.
+20. After a drain time-out the port RX, port TX and SRAM domains wait for
+    drained with no second bound. The wait is one maximum frame at the
+    port's clock, about 12.5 µs at 1 Gb/s, and longer on a slow receive
+    clock that the monitor still counts as present. The SRAM wait after a
+    time-out has no test.
+21. The reset value of DRAIN_TIMEOUT (87 µs) covers the drain of a full TX
+    buffer only while the forwarding device honours XOFF. From a device that
+    ignores it, up to 162 short frames wait (about 109 µs), the time-out
+    fires and the rest are sent after the release.
+22. At a link TX reset the DDR output cells enter reset before the clock
+    stops through fixed latencies (at most 40 ns against at least 53 ns),
+    not a handshake. A request within 3 link_tx_sclk cycles after a release
+    still reaches the framer asynchronously. The bench's ODDRX2F model gives
+    a zero-width pulse on the forwarded clock at a clean stop.
+    reset_each_domain announces a link disturbance at its link TX reset, so
+    only link_tx_reset_word_boundary checks the word boundary.
+23. A core reset while the host reads a punt frame makes the rest of that
+    frame read as zeros, because the punt buffer's output is gated by the
+    core reset while its reader is on the board reset. The specification
+    does not say what the host sees. INJ_STATUS counts up again when a core
+    reset restarts an inject copy.
+24. The crossing report passes a held-value load whose enable is a level
+    synchronizer that stays asserted while the source changes, and does not
+    look at pins in a load enable. The Gray commit pointers of crossings 1,
+    2, 9 and 10 move a whole frame at once; the reader only tests them for
+    inequality and every frame is at least two words, which is argued here
+    and not written in the Clock and Reset Plan.
+25. The maintenance engine writes a log entry before the invalidation or
+    repair that it reports, so ERRLOG_NONEMPTY can rise a few tens of cycles
+    before the change lands. A parity entry and an engine entry offered in
+    one cycle with one word free is argued in interface section 4.13 and
+    not simulated.
+26. The configuration guard sees value changes, so a repeated toggle with
+    the same values is not checked. rewrap_config_burst accepts a frame with
+    the new MAC and the old TPID, which are separate writes. In the drain
+    tests the number of frames waiting in the TX buffer depends on the seed,
+    and the checks for a frame sent twice, a frame started during the reset
+    and an unexpected DRAIN_TIMEOUT were not seen to fail.
