@@ -17,7 +17,6 @@ module link_punt_buffer #(
 
   input  logic              rd_clk,
   input  logic              rd_board_rst_n,
-  input  logic              rd_rst_n,
   output logic              punt_valid,
   output logic [63:0]       punt_data,
   output logic              punt_sof,
@@ -58,20 +57,13 @@ module link_punt_buffer #(
   logic [ADDR_W-1:0] ram_read_address;
   logic [DATA_W-1:0] ram_read_data;
 
-  // Local copies of both domain resets for the synchronous uses below
+  // Local copy of the link TX reset for the synchronous uses below
   logic wr_enabled;
-  logic rd_enabled;
 
   reset_sync #(.STAGES(1)) write_enable (
     .clk    (wr_clk),
     .arst_n (wr_rst_n),
     .rst_n  (wr_enabled)
-  );
-
-  reset_sync #(.STAGES(1)) read_enable (
-    .clk    (rd_clk),
-    .arst_n (rd_rst_n),
-    .rst_n  (rd_enabled)
   );
 
   // ==========================================================================
@@ -135,19 +127,19 @@ module link_punt_buffer #(
   // Read side
   // ==========================================================================
 
-  // The RAM output register is the output stage. A core reset in the middle
-  // of a frame lets the reader drop the rest of that frame, so the consumer
-  // starts on a sof word again.
+  // The RAM output register is the output stage. The reader is the host
+  // unit, which only the board reset resets, so the read side has no other
+  // reset: a core reset neither drops nor hides a committed frame, and a
+  // frame read across several host transactions around it reads whole.
   logic [ADDR_W:0] read_pointer;
   logic [ADDR_W:0] commit_gray_at_rd;
   logic            available;
   logic            out_valid;
-  logic            in_frame;
   logic            consume;
 
   // Two pointers are equal exactly when their Gray codes are
   assign available        = commit_gray_at_rd != to_gray(read_pointer);
-  assign consume          = out_valid && (rd_enabled ? punt_ready : in_frame);
+  assign consume          = out_valid && punt_ready;
   assign ram_read         = available && (!out_valid || consume);
   assign ram_read_address = read_pointer[ADDR_W-1:0];
 
@@ -156,13 +148,11 @@ module link_punt_buffer #(
       read_pointer <= '0;
       read_gray    <= '0;
       out_valid    <= 1'b0;
-      in_frame     <= 1'b0;
     end else begin
       if (ram_read) read_pointer <= read_pointer + 1'b1;
       read_gray <= to_gray(read_pointer);
       if (ram_read)     out_valid <= 1'b1;
       else if (consume) out_valid <= 1'b0;
-      if (consume) in_frame <= !punt_eof;
     end
   end
 
@@ -174,6 +164,6 @@ module link_punt_buffer #(
   );
 
   assign {punt_sof, punt_eof, punt_bytes, punt_data} = ram_read_data;
-  assign punt_valid = out_valid && rd_enabled;
+  assign punt_valid = out_valid;
 
 endmodule

@@ -257,7 +257,6 @@ module link_tx_core
     .wr_free        (punt_free),
     .rd_clk         (core_clk),
     .rd_board_rst_n (core_board_rst_n),
-    .rd_rst_n       (core_rst_n),
     .punt_valid     (punt_valid),
     .punt_data      (punt_data),
     .punt_sof       (punt_sof),
