@@ -77,7 +77,8 @@ all_tests="table_stages link_lane_skew fill_buckets same_session_line_rate count
   downstream_queue_full_count downstream_queue_full_release downstream_refused_bad_crc upstream_xoff_punt
   downstream_waiting_frames
   punt_buffer_full error_log_overflow error_log_parity_fill fetch_ecc_errors
-  table_repairs_and_moves table_read_bad_map core_reset_link_events link_tx_reset_word_boundary
+  table_repairs_and_moves table_read_bad_map core_reset_link_events core_reset_punt_read
+  link_tx_reset_word_boundary
   inject_short_frames tx_reset_drain tx_reset_drain_timeout rewrap_config_burst"
 
 # One run per protocol-model counterexample
@@ -186,7 +187,7 @@ bench="tb/tb_pkg.sv tb/tb_phy.sv tb/tb_flash.sv tb/tb_link_fd.sv tb/tb_sram.sv t
 
 # Included by tb_tests.sv, so they enter the build through the hash only
 bench_included="tb/tb_tests_downstream.sv tb/tb_tests_host.sv tb/tb_tests_checks.sv tb/tb_tests_errlog.sv
-  tb/tb_tests_link_reset.sv tb/tb_tests_port_tx.sv"
+  tb/tb_tests_link_reset.sv tb/tb_tests_punt_reset.sv tb/tb_tests_port_tx.sv"
 
 # Netlist in place of the RTL, with the RTL packages that the bench imports.
 # Fabric cells and tristate buffers come from the yosys libraries in place,

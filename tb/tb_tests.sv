@@ -2996,6 +2996,7 @@ class tb_env;
 `include "tb/tb_tests_host.sv"
 `include "tb/tb_tests_errlog.sv"
 `include "tb/tb_tests_link_reset.sv"
+`include "tb/tb_tests_punt_reset.sv"
 `include "tb/tb_tests_port_tx.sv"
 `endif
 `include "tb/tb_tests_checks.sv"
@@ -3089,6 +3090,7 @@ class tb_env;
       "table_repairs_and_moves":            test_table_repairs_and_moves();
       "table_read_bad_map":                 test_table_read_bad_map();
       "core_reset_link_events":             test_core_reset_link_events();
+      "core_reset_punt_read":               test_core_reset_punt_read();
       "link_tx_reset_word_boundary":        test_link_tx_reset_word_boundary();
       "inject_short_frames":                test_inject_short_frames();
       "tx_reset_drain":                     test_tx_reset_drain(0);
