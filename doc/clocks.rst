@@ -339,7 +339,9 @@ The reset controller, the host unit and the missing-clock detectors run on
 ``core_clk`` and are reset only by the board reset, so the host can hold and
 release every other domain. The synchronizers that bring status levels and
 events into ``core_clk`` for them are on the board reset as well, so a core
-reset changes no status that the host reads and raises no link event.
+reset changes no status that the host reads and raises no link event. The
+read side of the punt buffer (crossing 9) has the host unit as its reader
+and is on the board reset only.
 
 6.2  Board Reset
 ----------------

@@ -1529,7 +1529,8 @@ core         Stops taking descriptors and host commands, finishes the current co
              upstream descriptor FIFOs and the downstream crossing FIFO until they are
              full, after which the ports drop new frames (RX_OVERFLOW) and the link
              receiver drops downstream frames (TX_BUFFER_DROPS). Every other domain
-             runs on.
+             runs on. The host unit reads the punt buffer through the reset, so a
+             punt frame read partly before it reads whole after it.
 port RX p    Stops taking frames, finishes the frame being received, then resets. A
              frame cut by a missing clock is discarded and counted in no counter. The
              write pointer restarts from the last committed frame. Committed frames and

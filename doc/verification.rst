@@ -882,6 +882,12 @@ core_reset_link_events                    core reset with the link aligned: STAT
                                           the reset, RESET_DONE without LINK_DOWN or     4.2, 4.3,
                                           LINK_UP, LINK_REALIGNS 0, no training word     4.5
                                           at the forwarding device, traffic both ways
+core_reset_punt_read                      punts of 351, 438, 576 and 200 bytes, each     15.3,        no  pass (section 8.1)
+                                          read as its header and part of its data words, interface
+                                          a core reset of 1 to 5 µs, then the rest and   4.6
+                                          the punt queued behind: every byte as sent,
+                                          zeros past the captured length, the queue
+                                          empty at the end
 link_tx_reset_word_boundary               a link TX reset on an idle link, then ten      5.7, 13.2,   no  pass (section 8.1)
                                           requests 0.4 µs apart across the end of a      15.3
                                           1,518-byte frame on the link, each released,
@@ -1021,6 +1027,14 @@ both tests are named and planted as above. ``error_log_parity_fill``,
 ``fetch_ecc_errors`` and ``table_read_bad_map`` were extended at the same
 time, and the results of all five come from runs on the RTL of commit
 0d40338, not from the runs of section 8 (runs/link_reset_tests.md).
+
+``core_reset_punt_read`` (``tb/tb_tests_punt_reset.sv``) was written from
+specification section 15.3 and interface section 4.6. The splits fall after
+the header alone and on both halves of a 64-bit punt buffer word, and each
+check names the frame, the data word and the first wrong byte. The core
+reset always falls between two SPI transactions. The test failed on the RTL
+of commit 3b02338, where bytes after the reset read as zero, and passes on
+that of commit 6de7d14 (runs/punt_core_reset.md).
 
 The tests of ``tb/tb_tests_port_tx.sv`` were written from interface sections
 4.4, 4.7 and 4.10, specification sections 12.3, 15.2 and 15.3 and the Clock
@@ -1188,6 +1202,16 @@ Start (UTC)                  Command                                      Passed
                              tests
 23 December 2026, 10:33      selftest, icarus_smoke, four link tests      6 of 6     091bd86
                              with the ODDRX2F model change
+23 December 2026, 20:55      ``run_tb.sh --jobs 9 all`` from a clean      77 of 78   6de7d14
+                             export, with the configuration guard
+23 December 2026, 21:32      core_reset_punt_read, punt_buffer_full and   2 of 3     3b02338
+                             core_reset_link_events
+23 December 2026, 21:41      the same three with the RTL of commit        3 of 3     6de7d14
+                             6de7d14
+23 December 2026, 21:52      core_reset_punt_read, punt_buffer_full,      6 of 6     91fb11a
+                             punt_and_inject, core_reset_link_events,
+                             core_reset_during_insert and ci_reset, from
+                             a clean export
 ============================ ============================================ ========== ==============
 
 The run of 09:03 UTC on 23 December 2026 failed ``core_reset_first_cycle``,

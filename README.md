@@ -46,8 +46,8 @@ the top-level testbench, and the whole design synthesizes and packs. Timing
 is not closed and release 1.0 has not been made. The last whole design
 routed on every seed is commit bb40f09 (runs/pnr_second.md). Commit 100be25,
 whose RTL is that of commit 8a2359a, has its committed seed routed
-(runs/pnr_fifth.md). The newest commit that the figures name is 091bd86.
-No design that contains the changes of commits 0d40338 to 091bd86 has been
+(runs/pnr_fifth.md). The newest commit that the figures name is 91fb11a.
+No design that contains the changes of commits 0d40338 to 6de7d14 has been
 placed and routed.
 
 The following are met.
@@ -60,7 +60,8 @@ The following are met.
 | Model unit tests | 151 of 151 pass | `make model-test` in CI, commit e116fd1 |
 | Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit e116fd1 |
 | CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit e116fd1 |
-| Whole test list on the RTL of commit 87b91a4 | 72 of 74 runs pass; core_reset_first_cycle fails as listed, and link_tx_reset_word_boundary failed on a pulse of the bench's ODDRX2F model and passes with the model of commit 091bd86 | doc/verification.rst section 8.1, clean export of commit 87b91a4 |
+| Whole test list on the RTL of commit 6de7d14 | 77 of 78 runs pass, with the configuration guard; core_reset_first_cycle fails as listed, and the judge passes the list | doc/verification.rst section 8.1, clean export of commit 6de7d14 |
+| Punt frame read across a core reset | core_reset_punt_read passes, and fails on commit 3b02338 with byte 340 of a 351-byte punt read as zero | runs/punt_core_reset.md, clean export of commit 91fb11a |
 | Port TX padding, drain, settings crossing and core reset link status | inject_short_frames, tx_reset_drain, tx_reset_drain_timeout, rewrap_config_burst and core_reset_link_events pass, each failing on commit 0d40338 | `scripts/run_tb.sh`, commit e116fd1 |
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
 | CI on a clean checkout, empty HOME | passes in 18m0.118s on commit 091bd86 (31 min 9 s on commit e116fd1 beside a whole-list run of 12 jobs), planted faults 4 of 4 caught, judge cases 21 of 21 | `.ci/run`, commit 091bd86 |
@@ -91,7 +92,7 @@ The following are open.
 |---|---|---|
 | Every clock on the committed seed and one other | seed 1 meets core_clk (94.08 MHz), sram_clk_int and six receive clocks, and misses link_tx_sclk (136.97 of 150), link_rx_sclk (143.31 of 150), rgmii_tx_clk (117.12 of 125), rgmii_rxc[3] (123.20) and rgmii_rxc[6] (117.21) | runs/pnr_fifth.md, commit 100be25 |
 | Hold with the clock networks | no violation on seed 1 with ideal primary clocks (worst 0.327 ns); primary network skew unknown | runs/pnr_fifth.md, commit 100be25 |
-| Link unit alone at 200 MHz | with the word-boundary stop, transmit 199.76 MHz on seed 1, 201.94, 201.13 and 197.94 on seeds 2 to 4, receive 201.90 to 214.73 MHz (202.02 to 209.51 and 201.25 to 218.48 before it, commit 98be5bf) | runs/link_reset_fixes.md, the change on the RTL of commit 0d40338 |
+| Link unit alone at 200 MHz | transmit 196.89 MHz on seed 1, 211.55, 210.93 and 209.34 on seeds 2 to 4; receive 205.09 on seed 1, 198.14, 192.01 and 197.82 on seeds 2 to 4 (commit 3b02338: transmit 216.50, 198.61, 199.08, 212.18, receive 206.70, 205.42, 201.57, 206.48) | runs/punt_core_reset.md, commit 6de7d14, whose link RTL is that of 91fb11a |
 | Core engine with the table alone at 125 MHz | 129.55 and 133.35 MHz on seeds 1 and 3, 121.64 on seed 2, seed 4 unrouted | runs/ooc_core.md, run 18, commit 8a2359a |
 | RTL line coverage, 90% per unit | every judged unit at 90% or more in some run, but in no single merged run: 92.9% over 10 runs with the table at 72.9% (commit 8ec4aa9); the table alone 96.7% over its 27 table runs (commit a3de2f9) | runs/coverage.md sections 1 and 8 |
 | External interface budgets with the routed figures of a current commit | evaluated on the placement of commit bb40f09 only | runs/io_budget.md |
@@ -121,13 +122,14 @@ The following are open.
 3. Out of context the core engine with the table misses 125 MHz on seed 2
    of run 18 (121.64 MHz, the session table's port-B hold, through the age
    and reverse-map compare), and seed 4 did not finish routing
-   (runs/ooc_core.md). The receive side of the link unit missed 200 MHz on
-   seed 1 of commit a3de2f9 (193.95 MHz) and met it on all four seeds of
-   commit 98be5bf. With the word-boundary stop of the link TX reset, its
-   transmit side misses 200 MHz on seeds 1 and 4 (199.76 and 197.94 MHz)
-   on paths through unchanged logic, the upstream decision FIFO's read side
-   and the aggregator (runs/link_reset_fixes.md). The board clock is
-   150 MHz.
+   (runs/ooc_core.md). The link unit alone misses 200 MHz on commit
+   6de7d14 on the transmit side of seed 1 (196.89 MHz, the framer's CRC-8)
+   and on the receive side of seeds 2 to 4 (192.01 to 198.14 MHz, the
+   aligner's sequencer decode), on paths of which over 70% is routing.
+   On commit 3b02338 the transmit side missed on seeds 2 and 3 (198.61 and
+   199.08 MHz). The fix between them removed 5 logic cells on core_clk, so
+   the placement and not the changed logic moved these figures
+   (runs/punt_core_reset.md). The board clock is 150 MHz.
 4. Hold is not listed as met. `scripts/check_hold.py` traces every clock pin
    to its source, but nextpnr gives the primary clock networks no delay, so
    their skew is not in the check and no sourced skew bound is applied.
@@ -155,11 +157,12 @@ The following are open.
    check of the new table tests lost its count in a Verilator build with a
    `break` in its timed loop, and was rewritten to end on a flag. Other
    loops of the bench have the same form and were not reviewed for it.
-9. The whole test list was last run on the RTL of commit 87b91a4, without
-   coverage and without the configuration guard of commit e116fd1, which
-   has run with the CI list and the four port TX tests only. The 10 ms run,
-   the netlist smoke test and `make faults-top` have not been run on the
-   changes of commits 0d40338 to 091bd86.
+9. The whole test list was last run on the RTL of commit 6de7d14, without
+   coverage and before core_reset_punt_read joined it. That test passed on
+   commit 91fb11a beside punt_buffer_full, punt_and_inject,
+   core_reset_link_events, core_reset_during_insert and ci_reset. The 10 ms
+   run, the netlist smoke test and `make faults-top` have not been run on
+   the changes of commits 0d40338 to 6de7d14.
 10. `make faults-top` has not been run as one target since the checks of
     rows 10, 12, 13 and 14 were added. Each of those rows was run alone with
     the one CI test that catches it (runs/faults.md sections 6 and 7). Rows
@@ -212,11 +215,11 @@ The following are open.
     a zero-width pulse on the forwarded clock at a clean stop.
     reset_each_domain announces a link disturbance at its link TX reset, so
     only link_tx_reset_word_boundary checks the word boundary.
-23. A core reset while the host reads a punt frame makes the rest of that
-    frame read as zeros, because the punt buffer's output is gated by the
-    core reset while its reader is on the board reset. The specification
-    does not say what the host sees. INJ_STATUS counts up again when a core
-    reset restarts an inject copy.
+23. INJ_STATUS counts up again when a core reset restarts an inject copy.
+    core_reset_punt_read puts the core reset between two host transactions
+    on idle ports, with whole punts and seed 1. A reset during a PUNT_DATA
+    burst, a snap punt, a punt arriving during the reset and a link TX
+    reset across a punt read are not tested.
 24. The crossing report passes a held-value load whose enable is a level
     synchronizer that stays asserted while the source changes, and does not
     look at pins in a load enable. The Gray commit pointers of crossings 1,
