@@ -57,14 +57,14 @@ The following are met.
 | Insert study, 100 random fills | worst first failure at 99.11% occupancy (bar 85%) | runs/insert_study.md |
 | Message protocol model | 2,688,340 states, pass | runs/murphi.md |
 | Pipeline protocol model, map read in stage 1 | 3,938,951 states, pass | runs/murphi.md, commit 64e597b |
-| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit e116fd1 |
-| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit e116fd1 |
-| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit e116fd1 |
+| Model unit tests | 151 of 151 pass | `make model-test` in CI, commit 91fb11a |
+| Constraints check | passes, fails on 16 of 16 bad inputs | `make constraints` in CI, commit 91fb11a |
+| CI testbench list | 9 of 9 pass (selftest, icarus_smoke and seven short tests) | `scripts/run_tb.sh ci` in CI, commit 91fb11a |
 | Whole test list on the RTL of commit 6de7d14 | 77 of 78 runs pass, with the configuration guard; core_reset_first_cycle fails as listed, and the judge passes the list | doc/verification.rst section 8.1, clean export of commit 6de7d14 |
 | Punt frame read across a core reset | core_reset_punt_read passes, and fails on commit 3b02338 with byte 340 of a 351-byte punt read as zero | runs/punt_core_reset.md, clean export of commit 91fb11a |
 | Port TX padding, drain, settings crossing and core reset link status | inject_short_frames, tx_reset_drain, tx_reset_drain_timeout, rewrap_config_burst and core_reset_link_events pass, each failing on commit 0d40338 | `scripts/run_tb.sh`, commit e116fd1 |
 | Host, punt and XOFF fixes | core_reset_registers, register_reserved_bits, scanner_and_tick_rates, punt_buffer_full and upstream_xoff_punt pass | `scripts/run_tb.sh`, commit a3de2f9 |
-| CI on a clean checkout, empty HOME | passes in 18m0.118s on commit 091bd86 (31 min 9 s on commit e116fd1 beside a whole-list run of 12 jobs), planted faults 4 of 4 caught, judge cases 21 of 21 | `.ci/run`, commit 091bd86 |
+| CI on a clean checkout, empty HOME | passes in 17 min 29 s on commit 91fb11a, beside a six-test bench run for its first 10 minutes (18 min 0 s on commit 091bd86 alone), planted faults 4 of 4 caught, judge cases 21 of 21 | `.ci/run`, commit 91fb11a |
 | One port oversubscribed with 64-byte and 1-byte payload frames for 1 ms | no loss on any port, TX_BUFFER_DROPS 0, every port at line rate | downstream_oversubscribed(_byte, _ipv4, _tx_reset), commit 71ec630 |
 | Downstream queue overflow with a device that ignores XOFF | 100 frames lost, TX_BUFFER_DROPS 100, TX_UNPAIRED 0, XOFF falls afterwards | downstream_queue_full_count and _release, commit 71ec630, runs/queue_full_count.md |
 | 10 ms full-rate run | 12,322 frames up and 12,301 down, none lost, worst latency 7.162 µs of 12 | runs/full_run.md section 6, RTL of commit a3de2f9 with the aggregator of commit 98be5bf |
@@ -78,13 +78,13 @@ The following are met.
 | Counter SRAM at its rate with board delays | 16 record updates per 672 ns pass, 20 fail as they must | `make unit`, runs/io_budget.md section 6.5 |
 | Release check cases (crossing, hold, log, images) | 34 of 34 behave, every bad input fails, a held-value load that waits on a state among them | `scripts/test_release_checks.sh`, runs/config_crossing.md, commit 5e354c9 |
 | Verdicts of the whole list judged in the release run | 21 of 21 judge cases behave in CI; a planted failing test fails `make judge` | `make judge-test`, runs/release_judge.md, commit ed9de88 |
-| Crossing report on the synthesized netlist | 492 crossings classified, none failing | `crossing_report.py --netlist-only`, commit 87b91a4 |
+| Crossing report on the synthesized netlist | 491 crossings classified, none failing (492 on commit 3b02338, where the counter read return's data falls into two groups of 2 and 145 bits instead of one of 147) | `crossing_report.py --netlist-only --interface sram_dq=sram_clk_int`, commit 91fb11a |
 | Crossing report on routed delays | 466 crossings pass on seed 1 | runs/pnr_fifth.md, commit 100be25 with the report of commit 10d9406 |
 | Port unit alone at a third above each clock | with the TX drain and padding change, rgmii_tx_clk 188.82 to 195.50 MHz and receive 210.66 to 228.10 MHz on four seeds (target 166.67); with the settings crossing change, 186.36 to 193.76 and 189.86 to 222.17 MHz; each change run on its own on the RTL of commit 0d40338, not the two together | runs/port_tx_drain.md, runs/config_crossing.md |
 | Session table alone at 125 MHz | 141.1 to 150.0 MHz on four seeds | runs/ooc_table.md, run S |
 | SRAM registers in the I/O cells | all 131 pin registers pack into I/O cells, 45 delay taps on each data input | runs/io_budget.md sections 1 and 6.3 |
 | SRAM and SPI budgets with the routed paths of commit bb40f09 | read setup 0.62 ns, hold 0.63 ns, turn-around 6.32 ns, MISO setup 47.3 ns | runs/io_budget.md section 6.2, RTL of commit 3e9c301 |
-| Whole-design synthesis | 47,333 LUT4, 53,761 TRELLIS_FF, 819 TRELLIS_DPR16X4, 183 DP16KD, 4 MULT18X18D | `make synth`, commit 87b91a4 |
+| Whole-design synthesis | 47,321 LUT4, 53,759 TRELLIS_FF, 819 TRELLIS_DPR16X4, 183 DP16KD, 4 MULT18X18D | `make synth` in CI, commit 91fb11a |
 
 The following are open.
 
@@ -215,7 +215,8 @@ The following are open.
     a zero-width pulse on the forwarded clock at a clean stop.
     reset_each_domain announces a link disturbance at its link TX reset, so
     only link_tx_reset_word_boundary checks the word boundary.
-23. INJ_STATUS counts up again when a core reset restarts an inject copy.
+23. INJ_STATUS counts up again when a core reset restarts an inject copy,
+    and no test runs a core reset during an inject copy.
     core_reset_punt_read puts the core reset between two host transactions
     on idle ports, with whole punts and seed 1. A reset during a PUNT_DATA
     burst, a snap punt, a punt arriving during the reset and a link TX

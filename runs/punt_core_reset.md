@@ -59,10 +59,16 @@ On both RTL versions punt_buffer_full and core_reset_link_events pass.
 | `scripts/run_tb.sh --jobs 9 all`, clean export of 6de7d14    | 77 of 78, judged PASS          | 3,196 s   |
 | core_reset_punt_read, punt_buffer_full, punt_and_inject, core_reset_link_events, core_reset_during_insert, ci_reset, clean export of 91fb11a | 6 of 6 pass | 723 s |
 | `scripts/ooc_link.sh 1 2 3 4`, clean exports of both commits | see below                      | 6 to 7 min each |
+| `.ci/run` on a clean clone of 91fb11a, empty HOME            | pass, faults 4 of 4            | 1,049 s   |
+| `crossing_report.py --netlist-only` on the CI netlist        | 491 crossings, none failing    |           |
 
 The whole-list run fails only core_reset_first_cycle, which is listed in
 tests/known_misses.txt, and `judge_results.py --run all` passes it. It ran
-without coverage and before core_reset_punt_read was in the list.
+without coverage and before core_reset_punt_read was in the list. The
+crossing report gave 492 crossings on commit 3b02338. The one fewer on
+91fb11a is the counter read return's data, classed as one group of 147 bits
+instead of two of 2 and 145, and the punt buffer's two pointer crossings
+read `ok` on both.
 
 The link unit alone is given below in MHz (target a third above the board
 clocks). Both runs used the same script and settings, and the RTL of the link
